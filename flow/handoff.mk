@@ -23,8 +23,8 @@ rc_ff := min
 RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 SRAM_LIBERTY := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
-mode_sdc_g2 := constraints/g2.sdc constraints/functional.sdc constraints/environment.sdc /opt/signoff/sdc.tcl
-mode_sdc_g1 := constraints/g1.sdc constraints/functional.sdc constraints/environment.sdc /opt/signoff/sdc.tcl
+mode_sdc_g2 := constraints/g2.sdc constraints/test_ports.sdc constraints/functional.sdc constraints/environment.sdc /opt/signoff/sdc.tcl
+mode_sdc_g1 := constraints/g1.sdc constraints/test_ports.sdc constraints/functional.sdc constraints/environment.sdc /opt/signoff/sdc.tcl
 mode_sdc_shift := constraints/shift.sdc constraints/environment.sdc /opt/signoff/sdc.tcl
 SLOW_SPEF := $(HANDOFF_DIR)/lokrum_dlc_$(corner_ss).spef
 
