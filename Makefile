@@ -8,9 +8,9 @@ export TMPDIR := /tmp
 # What CI runs on every landing
 ci: check-function flow-ci
 
-# Lock, design rules, bench and mutants
+# Lock, design rules, bench, coverage and mutants
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
 
 # Quick lint of the whole RTL
 lint:
@@ -27,3 +27,16 @@ model:
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/handoff.mk
+-include scripts/sims.mk
+-include scripts/rate_switch.mk
+
+# Everything from a clean checkout: the flow to GDS, every sign-off group in
+# every mode, the hand-off views and the project's own checks. Each part
+# runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := handoff clock-report outline-report scan-sim reset-sim rate-switch
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/lokrum_dlc || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status

@@ -1546,3 +1546,12 @@ down a macro gap, hclk one balancing buffer less, and every clock gate must
 be an sdlclkp_4 so that gated branches need no more than one balancing
 buffer. These are the targets of the clock tree stage. The figures rest on
 the SRAMs' typical view and are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 15e9afc, the netlist that the first full pass
+takes to GDS. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and the change names it. The bench, its
+coverage (at least 90% of lines and branches) and the mutants run in CI at
+every landing.

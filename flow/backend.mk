@@ -5,15 +5,19 @@
 FINAL_DIR := $(FLOW_DIR)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: stitch cts grt drt finish gds
+.PHONY: stitch cts grt drt eco finish gds routed-picture
 
 stitch: place
 	@$(STAGE) stitch $(FLOW_DIR)/stitched.odb $(STAGE_SCRIPTS) flow/scan_stitch.tcl $(FLOW_DIR)/placed.odb \
 	    -- $(OPENROAD) flow/scan_stitch.tcl
 
+# The trees and their repair in function, then hold in shift in a session
+# of its own
 cts: stitch
-	@$(STAGE) cts $(FLOW_DIR)/cts.odb $(STAGE_SCRIPTS) flow/cts.tcl flow/report_timing.tcl $(FLOW_DIR)/stitched.odb \
-	    -- $(OPENROAD) flow/cts.tcl
+	@$(STAGE) cts $(FLOW_DIR)/cts.odb $(STAGE_SCRIPTS) flow/cts.tcl flow/report_timing.tcl flow/shift_hold.tcl \
+	    constraints/shift.sdc $(FLOW_DIR)/stitched.odb \
+	    -- sh -c '$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/shift_hold.tcl'
+
 
 grt: cts
 	@$(STAGE) grt $(FLOW_DIR)/grt.odb $(STAGE_SCRIPTS) flow/global_route.tcl flow/report_timing.tcl $(FLOW_DIR)/cts.odb \
@@ -23,8 +27,15 @@ drt: grt
 	@$(STAGE) drt $(FLOW_DIR)/routed.odb $(STAGE_SCRIPTS) flow/detail_route.tcl $(FLOW_DIR)/grt.odb \
 	    -- $(OPENROAD) flow/detail_route.tcl
 
-finish: drt
-	@$(STAGE) finish $(FINAL_DIR)/6_final.odb $(STAGE_SCRIPTS) flow/finish.tcl $(FLOW_DIR)/routed.odb \
+# Hold endpoints that routing left get delay cells, from slack on extracted
+# wires with one corner loaded at a time
+eco: drt
+	@$(STAGE) eco $(FLOW_DIR)/eco.odb $(STAGE_SCRIPTS) flow/eco.sh flow/eco_extract.tcl flow/eco_slack.tcl flow/eco.tcl \
+	    constraints/g1.sdc constraints/shift.sdc $(FLOW_DIR)/routed.odb \
+	    -- env NUM_CORES=$(NUM_CORES) flow/eco.sh
+
+finish: eco
+	@$(STAGE) finish $(FINAL_DIR)/6_final.odb $(STAGE_SCRIPTS) flow/finish.tcl $(FLOW_DIR)/eco.odb \
 	    -- $(OPENROAD) flow/finish.tcl
 
 # The cells' GDS comes from the PDK, the technology from a run-time copy of the platform's
@@ -37,3 +48,7 @@ gds: finish
 	@$(STAGE) gds $(FINAL_DIR)/6_final.gds flow/stream_gds.py $(PLATFORM_DIR)/sky130hd.lyt $(FINAL_DIR)/6_final.def $(GDS_LEFS) \
 	    -- klayout -zz -r flow/stream_gds.py -rd def_file=$(FINAL_DIR)/6_final.def -rd gds_file=$(FINAL_DIR)/6_final.gds \
 	       -rd tech_template=$(PLATFORM_DIR)/sky130hd.lyt -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)"
+
+# Picture of the routed layout for the README
+routed-picture: finish
+	cd $(FLOW_ROOT) && klayout -zz -r flow/routed_picture.py

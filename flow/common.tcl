@@ -82,3 +82,4 @@ proc clock_sinks {net} {
     }
     return $sinks
 }
+

@@ -13,15 +13,15 @@ setup_timing
 # Layers
 # Signals and clocks route on met1 to met4, and met5 carries power only.
 # Cell pins crowd met1, so it keeps more of its tracks free for detailed
-# routing than the others. With 0.45, 0.35 and 0.1 on met1, met2 and the
-# rest, 461 overflows were left in the channel between the macro rows, and
-# with 0.35, 0.25 and 0.1 there were still 180 above the lower row's read
-# pins, most of them on the vertical layers.
+# routing than the others. Before the eastern fence, the placer's spread
+# of the carrier assemblers left 461 overflows in the channel between the
+# macro rows with 0.45, 0.35 and 0.1 on met1, met2 and the rest, and 180
+# with 0.35, 0.25 and 0.1.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose

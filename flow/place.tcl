@@ -26,6 +26,41 @@ insert_buffer -net [[[$block findBTerm scan_mode] getNet] getName] -buffer_cell 
 # step had not ended after 17 minutes.
 repair_design -pre_placement -buffer_gain 4.0
 
+# Placement keep-outs
+# The floorplan gives the eastern part of the core to the carrier
+# assemblers and the register side, and the north band and the channel
+# between the macro rows to the link units and the FIFO ends. Left free,
+# the placer spread the assemblers over the north band and that channel,
+# where global routing then overflowed, and clk_core's sinks spanned
+# 2.2 mm. A fence does not serve: the global placer takes a region's
+# bounding box and counts every fixed cell of the core against it. Soft
+# blockages keep global placement out of the middle 80 um of the channel
+# and out of the north band west of the eastern column, but for a strip
+# under the pins, so that only the eastern column can take the assemblers.
+# Repair and legalization may still use them.
+set core [$block getCoreArea]
+set macros_east 0
+set macro_rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set macros_east [expr {max($macros_east, [$box xMax])}]
+    lappend macro_rows [list [$box yMin] [$box yMax]]
+}
+set lower_top [tcl::mathfunc::min {*}[lmap row $macro_rows {lindex $row 1}]]
+set upper_bottom [tcl::mathfunc::max {*}[lmap row $macro_rows {lindex $row 0}]]
+set upper_top [tcl::mathfunc::max {*}[lmap row $macro_rows {lindex $row 1}]]
+set column_x [expr {$macros_east + round(60.0 * $dbu)}]
+set channel_margin [expr {($upper_bottom - $lower_top - round(80.0 * $dbu)) / 2}]
+set pin_strip [expr {round(180.0 * $dbu)}]
+foreach box [list \
+    [list [$core xMin] [expr {$lower_top + $channel_margin}] $column_x [expr {$upper_bottom - $channel_margin}]] \
+    [list [$core xMin] [expr {$upper_top + round(10.0 * $dbu)}] $column_x [expr {[$core yMax] - $pin_strip}]]] {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+    puts [format "Keep-out: %.1f %.1f %.1f %.1f um" {*}[lmap value $box {expr {$value / double($dbu)}}]]
+}
+
 # Global placement
 # conb_1 beside some cells breaks npc.2, so it gets a site of space.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -88,8 +88,9 @@ proc centre {inst} {
 }
 
 # Scan flops by root
-set falling {}
+set falling [dict create]
 set rising [dict create]
+set falling_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] eq "NULL"} continue
@@ -97,41 +98,48 @@ foreach inst [$block getInsts] {
     if {$clock_pin eq "NULL"} { set clock_pin [$inst findITerm CLK_N] }
     lassign [clock_root $clock_pin] root inverted
     lassign [centre $inst] x y
-    set entry [list [hilbert_key $x $y] $inst $root]
+    set entry [list [hilbert_key $x $y] $inst $root $inverted]
     if {$inverted} {
-        lappend falling $entry
+        dict lappend falling $root $entry
+        incr falling_count
     } else {
         dict lappend rising $root $entry
     }
 }
-set total [expr {[llength $falling] + [tcl::mathop::+ {*}[lmap {root entries} $rising {llength $entries}]]}]
+set total $falling_count
 foreach {name root} $root_names {
     set size [expr {[dict exists $rising $root] ? [llength [dict get $rising $root]] : 0}]
-    puts [format "Scan: %-8s %6d rising-edge flops" $root $size]
+    set inverted [expr {[dict exists $falling $root] ? [llength [dict get $falling $root]] : 0}]
+    puts [format "Scan: %-8s %6d rising-edge and %d falling-edge flops" $root $size $inverted]
+    incr total $size
 }
-puts [format "Scan: %d falling-edge flops, %d in all" [llength $falling] $total]
-if {[llength $falling] > $chain_count} { error "more falling-edge flops than chains" }
+puts [format "Scan: %d flops in all" $total]
 
 # Chains
-# The roots follow one another from the smallest, and the sequence is cut
-# into equal lengths, so that only the few chains at a change of root mix
-# roots. A falling-edge flop can only lead a chain: behind a rising-edge
-# flop it would take the same bit in the same cycle.
+# The roots follow one another from the smallest, each in Hilbert order with
+# its falling-edge flops last, and the sequence is cut into equal lengths,
+# so that only the few chains at a change of root mix roots. The only
+# falling-edge flops are the link enables, which stand beside the link mux
+# at the north edge. Behind a rising-edge flop of their own root they take
+# its bit at the falling edge, half a period later, and pass it on at the
+# next rising edge: they add no shift cycle, and load the value of the flop
+# before them. At the head of a chain they would take scan_in from the
+# south pins 1.4 mm away within half a period less the tester's delay,
+# which missed setup by 2.1 ns.
 set sequence {}
 foreach {name root} $root_names {
-    if {![dict exists $rising $root]} continue
-    lappend sequence {*}[lsort -integer -index 0 [dict get $rising $root]]
+    foreach kind {rising falling} {
+        if {[dict exists [set $kind] $root]} {
+            lappend sequence {*}[lsort -integer -index 0 [dict get [set $kind] $root]]
+        }
+    }
 }
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
-    set head {}
-    if {$chain < [llength $falling]} {
-        set head [list [lindex $falling $chain]]
-    }
-    set end [expr {$start + $length - [llength $head]}]
-    lappend chains [concat $head [lrange $sequence $start [expr {$end - 1}]]]
+    set end [expr {$start + $length}]
+    lappend chains [lrange $sequence $start [expr {$end - 1}]]
     set start $end
 }
 
@@ -195,8 +203,7 @@ foreach elements $chains {
     set previous_root ""
     set previous_falling 0
     foreach element $elements {
-        lassign $element key inst root
-        set is_falling [expr {[lsearch -exact -index 1 $falling $inst] >= 0}]
+        lassign $element key inst root is_falling
         if {$previous ne "" && $root ne $previous_root && !$previous_falling} {
             set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
             [$lockup findITerm D] connect $from_net

@@ -1,0 +1,109 @@
+# Delay cells at the hold endpoints that the routed database still misses,
+# then incremental routing of the nets that they touch
+source flow/common.tcl
+read_db $flow_dir/routed.odb
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set eco_dir $flow_dir/eco
+
+proc read_slacks {pattern} {
+    set slacks [dict create]
+    foreach file [glob -nocomplain $pattern] {
+        foreach line [split [string trim [read [open $file]]] "\n"] {
+            if {$line eq ""} continue
+            lassign $line pin slack
+            if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} { dict set slacks $pin $slack }
+        }
+    }
+    return $slacks
+}
+set hold_fast [read_slacks $eco_dir/hold_fast_*.txt]
+set hold_slow [read_slacks $eco_dir/hold_slow_*.txt]
+set setup [read_slacks $eco_dir/setup_*.txt]
+
+# Cells per endpoint
+# A dlygate4sd3_1 adds at least 0.33 ns at the fast corner and 0.93 ns at
+# the slow one with the early derate, and at most 1.1 ns with its wire at
+# the slow corner with the late one. Each endpoint is raised to 80 ps of
+# hold slack at both corners where its setup slack keeps 0.5 ns after the
+# cells.
+set plan {}
+foreach pin [lsort -unique [concat [dict keys $hold_fast] [dict keys $hold_slow]]] {
+    set wanted 0
+    foreach {slacks gain} [list $hold_fast 0.33 $hold_slow 0.93] {
+        if {[dict exists $slacks $pin]} {
+            set wanted [expr {max($wanted, int(ceil((0.08 - [dict get $slacks $pin]) / $gain)))}]
+        }
+    }
+    set setup_slack [expr {[dict exists $setup $pin] ? [dict get $setup $pin] : 0.0}]
+    set allowed [expr {int(floor(($setup_slack - 0.5) / 1.1))}]
+    set cells [expr {max(0, min($wanted, $allowed))}]
+    puts [format "ECO: %s setup %.3f, %d of %d cells" $pin $setup_slack $cells $wanted]
+    if {$cells > 0} { lappend plan $pin $cells }
+}
+if {![llength $plan]} {
+    puts "ECO: nothing to change"
+    write_db $flow_dir/eco.odb
+    exit
+}
+
+# Edits
+set locations [dict create]
+foreach inst [$block getInsts] { dict set locations [$inst getName] [$inst getLocation] }
+set touched [dict create]
+
+global_route -start_incremental
+set added 0
+foreach {name cells} $plan {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set location [lmap coordinate [$inst getLocation] {expr {$coordinate / $dbu}}]
+    dict set touched [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+    for {set cell 0} {$cell < $cells} {incr cell} {
+        insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -location $location \
+            -buffer_name eco_hold -net_name eco_hold_net
+        dict set touched [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+        incr added
+    }
+}
+puts "ECO: $added delay cells at [expr {[llength $plan] / 2}] endpoints"
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins were added or moved lose their wires and are routed again
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "ECO: $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $eco_dir/route_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+        -output_drc $eco_dir/route_drc.rpt -verbose 1
+}
+check_antennas
+
+global_connect
+write_db $flow_dir/eco.odb
