@@ -96,11 +96,11 @@ puts "ECO: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
     -output_drc $eco_dir/route_drc.rpt -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    detailed_route \
         -output_drc $eco_dir/route_drc.rpt -verbose 1
 }
 check_antennas

@@ -61,10 +61,44 @@ foreach box [list \
     puts [format "Keep-out: %.1f %.1f %.1f %.1f um" {*}[lmap value $box {expr {$value / double($dbu)}}]]
 }
 
+# SRAM read registers
+# A macro drives its read data about 1.4 ns after the falling clock edge,
+# so the wrapper's capture register has less than half a period. Each
+# register stands just above its dout1 pin on the macro's top edge, fixed
+# through global placement so that the placer's own buffering sees it
+# there. Left to the placer, the RX lane FIFOs' registers went to the
+# eastern column with their readers, 1.7 mm from the pins, and missed setup
+# by 1.3 ns once the long nets had their antenna diodes. Moved after global
+# placement, they kept the placer's buffer chain out to the eastern column
+# and back.
+set read_registers [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*/)read_data\[(\d+)\]\$_} [string map {\\ ""} [$inst getName]] -> wrapper bit]} {
+        dict set read_registers $wrapper $bit $inst
+    }
+}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set wrapper [string range [string map {\\ ""} [$macro getName]] 0 end-[string length u_macro]]
+    if {![dict exists $read_registers $wrapper]} { error "no read registers in $wrapper" }
+    set y [expr {[[$macro getBBox] yMax] + round(12.0 * $dbu)}]
+    dict for {bit inst} [dict get $read_registers $wrapper] {
+        set pin [[$macro findITerm "dout1\[$bit\]"] getBBox]
+        $inst setLocation [expr {([$pin xMin] + [$pin xMax] - [[$inst getMaster] getWidth]) / 2}] $y
+        $inst setPlacementStatus FIRM
+    }
+    puts [format "Read registers: %d above %s" [dict size [dict get $read_registers $wrapper]] [$macro getName]]
+}
+
 # Global placement
 # conb_1 beside some cells breaks npc.2, so it gets a site of space.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+
+# The read registers are legalized with the rest
+dict for {wrapper registers} $read_registers {
+    dict for {bit inst} $registers { $inst setPlacementStatus PLACED }
+}
 
 # Clock pins
 # Each clock pin moves within its group of the pin order to the place nearest

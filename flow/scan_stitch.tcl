@@ -126,12 +126,28 @@ puts [format "Scan: %d flops in all" $total]
 # before them. At the head of a chain they would take scan_in from the
 # south pins 1.4 mm away within half a period less the tester's delay,
 # which missed setup by 2.1 ns.
+# A lockup latch follows the last rising-edge flop of a root wherever a
+# chain passes to the next root, and a synchronizer's first stage must feed
+# nothing but the next stage, so that place goes to the nearest flop outside
+# a synchronizer. The clk_g1 root holds only synchronizers, and its
+# falling-edge flop follows them, so no latch is needed there.
+proc in_synchronizer {inst} {
+    return [regexp {_sync/|_rst/|stage|reset_bridge} [$inst getName]]
+}
+proc last_outside_synchronizers {elements} {
+    for {set index [expr {[llength $elements] - 1}]} {$index >= 0} {incr index -1} {
+        if {![in_synchronizer [lindex $elements $index 1]]} break
+    }
+    if {$index < 0} { return $elements }
+    return [concat [lreplace $elements $index $index] [list [lindex $elements $index]]]
+}
 set sequence {}
 foreach {name root} $root_names {
-    foreach kind {rising falling} {
-        if {[dict exists [set $kind] $root]} {
-            lappend sequence {*}[lsort -integer -index 0 [dict get [set $kind] $root]]
-        }
+    if {[dict exists $rising $root]} {
+        lappend sequence {*}[last_outside_synchronizers [lsort -integer -index 0 [dict get $rising $root]]]
+    }
+    if {[dict exists $falling $root]} {
+        lappend sequence {*}[lsort -integer -index 0 [dict get $falling $root]]
     }
 }
 set chains {}
@@ -144,20 +160,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # A chain must not end on a synchronizer, where scan_out would read its
-# first stage, so the nearest flop outside one is moved to the end.
-proc in_synchronizer {inst} {
-    return [regexp {_sync/|_rst/|stage|reset_bridge} [$inst getName]]
-}
-set ends {}
+# first stage
+set chains [lmap elements $chains {last_outside_synchronizers $elements}]
 foreach elements $chains {
-    for {set index [expr {[llength $elements] - 1}]} {$index >= 0} {incr index -1} {
-        if {![in_synchronizer [lindex $elements $index 1]]} break
-    }
-    if {$index < 0} { error "a chain holds only synchronizer flops" }
-    set last [lindex $elements $index]
-    lappend ends [concat [lreplace $elements $index $index] [list $last]]
+    if {[in_synchronizer [lindex $elements end 1]]} { error "a chain holds only synchronizer flops" }
 }
-set chains $ends
 
 # Stitching
 # Each scan input gets a port buffer. Where a chain passes from one root to

@@ -7,3 +7,8 @@ trial-cts-g1,RTL 15e9afc (NUM_CARRIERS 4),trial clock tree without repair (g1),-
 backend-cts,RTL 15e9afc (NUM_CARRIERS 4),scan chains and clock trees with repair (g2 one corner at a time),0.18,0.00,-0.65,n/a,n/a,2186709,backend_clock_trees.rst
 backend-grt-1,RTL 15e9afc (NUM_CARRIERS 4),global route with met1 0.45 and met2 0.35 (failed on overflow),n/a,n/a,n/a,461,n/a,2186709,backend_global_route.rst
 backend-grt-2,RTL 15e9afc (NUM_CARRIERS 4),global route with met1 0.35 and met2 0.25 (failed on overflow),n/a,n/a,n/a,180,n/a,2186709,backend_global_route.rst
+place-fence,RTL 15e9afc (NUM_CARRIERS 4),placement with an exclusive eastern fence (failed: GPL-0305),n/a,n/a,n/a,n/a,n/a,n/a,backend_keepouts.rst
+place-keepouts,RTL 15e9afc (NUM_CARRIERS 4),placed with keep-outs,0.12,0.00,0.04,n/a,n/a,2137722,backend_keepouts.rst
+cts-keepouts,RTL 15e9afc (NUM_CARRIERS 4),clock trees with repair and shift hold repair,0.08,0.00,0.00,n/a,n/a,2194638,backend_keepouts.rst
+grt-keepouts,RTL 15e9afc (NUM_CARRIERS 4),global route and antenna repair (stopped: SRAM read registers far from their macros),-1.30,-3.83,0.07,0,n/a,2217922,backend_keepouts.rst
+grt-readregs-moved,RTL 15e9afc (NUM_CARRIERS 4),global route and antenna repair with read registers moved after global placement,-0.78,-4.89,0.05,0,n/a,n/a,backend_keepouts.rst
