@@ -34,9 +34,11 @@ model:
 # Everything from a clean checkout: the flow to GDS, every sign-off group in
 # every mode, the hand-off views and the project's own checks. Each part
 # runs even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS := handoff clock-report outline-report scan-sim reset-sim rate-switch
+# The rate-switch simulation takes its delays from the hand-off SPEF.
+OWN_CHECKS := handoff clock-report outline-report scan-sim reset-sim
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/lokrum_dlc || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) rate-switch $(foreach corner,ss tt ff,SPEF_$(corner)=$(HANDOFF_DIR)/lokrum_dlc_$(corner_$(corner)).spef) || status=1; \
 	exit $$status

@@ -78,8 +78,12 @@ First review
      - The clk_link mux takes clk_g1 and clk_g2 from their input buffers and
        is built from matched inverting pairs. The rate-switch test runs on the
        routed netlist with extracted delays at ss, tt and ff.
-     - Netlist rate-switch simulation at three corners (layout stage; not
-       run yet).
+     - ``make rate-switch``: the netlist switched G1 to G2 to G1 with SDF
+       at ss, tt and ff. It fails. On the routed layout the shortest G2 low
+       phase is 7.58 ns at ss, 7.74 ns at tt and 7.84 ns at ff, because the
+       mux2i and the clkinv_8 that drives the clk_link trunk both put their
+       slow edge on the falling edge of clk_link, so the pair adds
+       distortion instead of cancelling it. Reopened.
    * - R7
      - The AHB select reached the mux synchronizers directly, so the PHY
        sampled a frozen word several times during the switch.
@@ -114,8 +118,8 @@ First review
      - No case analysis on the enables. clk_link is a combinational generated
        clock on the mux output from each mode's reference clock, and the
        other reference clock is stopped at its gate input.
-     - ``signoff run --only timing -v``: gating checks on both mux gates in
-       g1 and g2 (layout stage; not run yet).
+     - Sign-off's slack check, whose gating items cover both mux gates in
+       g1 and g2, in the sign-off run of the routed layout (README).
    * - R11
      - Clock insertion budgets were tight against the floorplan (clk_link,
        hclk to a far macro, clk_rx around the rows).
@@ -123,8 +127,11 @@ First review
      - Mux fed from the input buffers, no clock gate on clk_link, both 256x32
        macros at the east ends, clock pins near their sinks, clk_rx trunk in
        a macro gap, an insertion-delay table in the specification.
-     - Trial clock tree on the placed floorplan, latency per clock at ss
-       against 3.5 and 4.0 ns.
+     - Trial clock tree on the placed floorplan, then ``make clock-report``
+       on the routed layout, latency and skew per clock at ss against 3.5,
+       4.0 and 0.6 ns. clk_link meets both limits. clk_core (5.24 ns,
+       skew 0.95 ns), hclk (3.92 ns) and clk_rx (4.48 ns, skew 1.18 ns)
+       miss, and stay open.
 
 Not adopted
 ~~~~~~~~~~~

@@ -1537,15 +1537,25 @@ clk_g2     31      0.8         1       1.73            1.78
 =========  ======  ==========  ======  ==============  ==========  ======
 
 The estimate leaves out balancing, which cost clk_core 1.03 ns and hclk
-0.37 ns in the trial. clk_link meets its limit. clk_core cannot meet 3.5 ns
-with its sinks spread as far as 2.2 mm from the pin, as they are while the
-placer is free to put the carrier assemblers in the north band. Kept in the
-eastern region, as the floorplan intends, its trunk shortens to about
-0.4 mm and one level goes, which gives about 3.2 ns. clk_rx needs its trunk
-down a macro gap, hclk one balancing buffer less, and every clock gate must
-be an sdlclkp_4 so that gated branches need no more than one balancing
-buffer. These are the targets of the clock tree stage. The figures rest on
-the SRAMs' typical view and are estimates.
+0.37 ns in the trial. The routed layout of the first full pass (``make
+clock-report``, extracted wires at ss) gives the following, with the
+minimum under the early derate and the maximum under the late one.
+
+=========  ===================  ==========  ======================
+Clock      Insertion (ns)       Skew (ns)   Limits met
+=========  ===================  ==========  ======================
+clk_core   3.71 to 5.24         0.95        neither
+hclk       2.98 to 3.92         0.43        skew
+clk_link   2.92 to 3.96 (G2)    0.52        both
+clk_rx     2.81 to 4.48         1.18        neither
+=========  ===================  ==========  ======================
+
+Keeping the carrier assemblers in the eastern column did not bring clk_core
+under 3.5 ns. Its latest sinks are the write clocks of the TX FIFO macros
+at the west end of the upper row, 2 mm from the pin, and the tree over
+8,261 sinks puts seven buffers in front of them. clk_core and hclk would need a
+trunk of their own to the macro rows, and clk_rx its trunk down a macro
+gap. The figures rest on the SRAMs' typical view and are estimates.
 
 RTL freeze
 ----------

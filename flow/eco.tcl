@@ -96,13 +96,10 @@ puts "ECO: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
 set_routing_layers -signal met1-met4 -clock met3-met4
+# The delay cells sit at the endpoints on short nets, so antennas are only
+# reported here. Each round of antenna repair would cost another route.
 detailed_route \
     -output_drc $eco_dir/route_drc.rpt -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route \
-        -output_drc $eco_dir/route_drc.rpt -verbose 1
-}
 check_antennas
 
 global_connect

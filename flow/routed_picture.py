@@ -8,12 +8,12 @@ views = os.path.abspath(flow_dir + "/views") + "/"
 picture = os.environ.get("PICTURE", "runs/routed_layout.png")
 
 # LEF paths count from the DEF's folder, so every path is absolute. Special
-# wiring goes to layers of its own, so that the grid can be left out.
+# wiring, the power grid, is not read.
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
-config.special_routing_suffix = ".SPECIAL"
+config.produce_special_routing = False
 config.lef_files = [
     platform + "sky130_fd_sc_hd.tlef",
     platform + "sky130_fd_sc_hd_merged.lef",
@@ -32,7 +32,9 @@ for instance in top.each_inst():
 top.shapes(macro_layer).insert(top.bbox())
 top.prune_subcells()
 
-wire_colors = {"met1": 0x2E7FC4, "met2": 0xC4572E, "met3": 0x3A9A4A, "met4": 0xE8A33D}
+# Wires by the layer numbers of the kit's layer map
+wire_colors = {5: 0x2E7FC4, 7: 0xC4572E, 9: 0x3A9A4A, 11: 0xE8A33D}
+wire_names = {5: "met1", 7: "met2", 9: "met3", 11: "met4"}
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -43,8 +45,8 @@ while not node.at_end():
     info = layout.get_info(layout.find_layer(node.current().source_layer, node.current().source_datatype))
     if info.layer == 200:
         color = 0x303030
-    elif info.name in wire_colors:
-        color = wire_colors[info.name]
+    elif info.layer in wire_colors and info.datatype == 0:
+        color = wire_colors[info.layer]
     else:
         node.current().visible = False
         node.next()
@@ -59,5 +61,5 @@ view.max_hier()
 view.zoom_box(top.dbbox().enlarged(8, 4))
 view.save_image(picture, 1200, 600)
 print("picture", picture, os.path.getsize(picture), "bytes")
-for name, color in wire_colors.items():
-    print(f"#{color:06x} {name} signal wires")
+for layer, color in wire_colors.items():
+    print(f"#{color:06x} {wire_names[layer]} signal wires")

@@ -12,3 +12,6 @@ place-keepouts,RTL 15e9afc (NUM_CARRIERS 4),placed with keep-outs,0.12,0.00,0.04
 cts-keepouts,RTL 15e9afc (NUM_CARRIERS 4),clock trees with repair and shift hold repair,0.08,0.00,0.00,n/a,n/a,2194638,backend_keepouts.rst
 grt-keepouts,RTL 15e9afc (NUM_CARRIERS 4),global route and antenna repair (stopped: SRAM read registers far from their macros),-1.30,-3.83,0.07,0,n/a,2217922,backend_keepouts.rst
 grt-readregs-moved,RTL 15e9afc (NUM_CARRIERS 4),global route and antenna repair with read registers moved after global placement,-0.78,-4.89,0.05,0,n/a,n/a,backend_keepouts.rst
+grt-readregs-firm,RTL 15e9afc (NUM_CARRIERS 4),global route and antenna repair with read registers fixed through global placement (flow 962f9dd; detailed routing stopped for time),0.03,0.00,0.05,0,n/a,2216910,backend_routed.rst
+routed,RTL 15e9afc (NUM_CARRIERS 4),detailed route with three antenna rounds (read registers moved after global placement),n/a,n/a,n/a,0,0,2222239,backend_routed.rst
+eco-final,RTL 15e9afc (NUM_CARRIERS 4),ECO (78 delay cells) fill and GDS,see README,see README,see README,0,0,2224847,backend_routed.rst

@@ -207,6 +207,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the scan bit where a chain passes from one clock root to the next"
 
+# Scan outputs
+# scan_out carries the last flop of a chain, whatever its clock, and has no
+# function in g1 and g2. The output delay that the test-port constraints
+# give it against clk_core only keeps the port bounded.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["g2", "g1"]
+reason = "scan_out reads the last flop of a scan chain, which has no function while scan_en is 0"
+
 # Resets
 # Each reset port reaches only the reset synchronizers of its domains. In
 # shift the synchronizers pass the port straight through, but that mode
