@@ -915,7 +915,15 @@ Every stage from the pins to clk_link inverts (NAND, NAND, mux2i, clkinv), so
 a rising and a falling edge pass the same number of pull-up and pull-down
 transitions. This keeps the duty cycle of clk_link close to that of the pins,
 which matters because a G2 half period is only 13 ps above the 8.0 ns of the
-rate-switch test. The enables are clocked from the roots, behind the test
+rate-switch test. Equal counts of transitions do not give equal delays,
+though. On the routed layout the mux2i_2 rises slowly into the clkinv_8
+that drives the clk_link trunk, and the clkinv_8 falls slowly into that
+trunk, so both slow edges fall on the falling edge of clk_link. The
+rate-switch simulation measures a shortest G2 low phase of 7.58 ns at ss,
+7.74 ns at tt and 7.84 ns at ff, which misses the test. Resizing the two
+cells came to 7.75 ns at best in a timing estimate, and an all-NAND2 path
+came within 70 ps, so the fix needs a mux path whose edges are balanced by
+design. The enables are clocked from the roots, behind the test
 muxes, so that scan reaches them. g1_running and g2_running are the enables
 themselves, and the lane synchronizes them into clk_link.
 

@@ -14,4 +14,4 @@ grt-keepouts,RTL 15e9afc (NUM_CARRIERS 4),global route and antenna repair (stopp
 grt-readregs-moved,RTL 15e9afc (NUM_CARRIERS 4),global route and antenna repair with read registers moved after global placement,-0.78,-4.89,0.05,0,n/a,n/a,backend_keepouts.rst
 grt-readregs-firm,RTL 15e9afc (NUM_CARRIERS 4),global route and antenna repair with read registers fixed through global placement (flow 962f9dd; detailed routing stopped for time),0.03,0.00,0.05,0,n/a,2216910,backend_routed.rst
 routed,RTL 15e9afc (NUM_CARRIERS 4),detailed route with three antenna rounds (read registers moved after global placement),n/a,n/a,n/a,0,0,2222239,backend_routed.rst
-eco-final,RTL 15e9afc (NUM_CARRIERS 4),ECO (78 delay cells) fill and GDS,see README,see README,see README,0,0,2224847,backend_routed.rst
+eco-final,RTL 15e9afc (NUM_CARRIERS 4),ECO (78 delay cells) fill and GDS; sign-off timing with extracted parasitics,-0.764,-2.11,0.042,0,1,2224847,backend_routed.rst
