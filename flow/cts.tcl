@@ -101,6 +101,72 @@ proc distance {iterm net} {
     return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
+proc nearest_leaf {iterm leaves} {
+    set nearest ""
+    foreach leaf $leaves {
+        set length [distance $iterm $leaf]
+        if {$nearest eq "" || $length < $nearest_length} {
+            set nearest $leaf
+            set nearest_length $length
+        }
+    }
+    return $nearest
+}
+
+# Registers hung on a leaf from elsewhere
+# Release 1.0 moved a lockup latch onto a leaf whose buffer stood 580 um
+# away, and sign-off read 326 ps of clock slew at tt on the latch (150
+# allowed) and up to 200 ps on that leaf's own registers; port registers
+# moved to an earlier leaf 400 um away gave 154 ps on theirs. A register
+# within 100 um of the leaf buffer joins the leaf. Farther ones, in groups
+# of neighbours within 100 um, get a clkbuf_4 of their own at the group's
+# centre, driven from the net that drives the leaf buffer, so that they
+# arrive about with the leaf and the leaf keeps its short wires.
+proc hang_on_leaf {iterms leaf} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set reach [expr {100 * $dbu}]
+    foreach driver [$leaf getITerms] {
+        if {[$driver isOutputSignal]} break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set groups {}
+    foreach iterm $iterms {
+        if {[distance $iterm $leaf] <= $reach} {
+            $iterm disconnect
+            $iterm connect $leaf
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] gx gy members
+            if {abs($x - $gx) + abs($y - $gy) <= $reach} {
+                lset groups $index [list $gx $gy [concat $members [list $iterm]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list $x $y [list $iterm]] }
+    }
+    foreach group $groups {
+        set members [lindex $group 2]
+        set x 0.0
+        set y 0.0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] ix iy
+            set x [expr {$x + $ix / $dbu / [llength $members]}]
+            set y [expr {$y + $iy / $dbu / [llength $members]}]
+            $iterm disconnect
+            $iterm connect $parent
+        }
+        set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location [list $x $y] \
+            -buffer_name leaf_extension -net_name leaf_extension_net
+        puts [format "CTS: %d registers on a clkbuf_4 of their own at (%.1f, %.1f) from %s, beside leaf %s" \
+            [llength $members] $x $y [$parent getName] [$leaf getName]]
+    }
+}
+
 # Registers on upper tree levels
 # The tree builder left a lockup latch on a net of the clk_link tree that
 # drives six leaf buffers over long wires, and sign-off read 510 ps of
@@ -126,21 +192,15 @@ foreach net [$block getNets] {
     if {!$buffers || ![llength $registers]} continue
     set leaves [tree_leaves $net]
     if {![llength $leaves]} continue
+    set by_leaf [dict create]
     foreach iterm $registers {
-        set nearest ""
-        foreach leaf $leaves {
-            set length [distance $iterm $leaf]
-            if {$nearest eq "" || $length < $nearest_length} {
-                set nearest $leaf
-                set nearest_length $length
-            }
-        }
-        $iterm disconnect
-        $iterm connect $nearest
+        set nearest [nearest_leaf $iterm $leaves]
+        dict lappend by_leaf $nearest $iterm
         incr upper_moved
         puts [format "CTS: %s/%s from %s to leaf %s" [string map {\\ ""} [[$iterm getInst] getName]] \
             [[$iterm getMTerm] getName] [$net getName] [$nearest getName]]
     }
+    dict for {leaf iterms} $by_leaf { hang_on_leaf $iterms $leaf }
 }
 puts "CTS: $upper_moved registers moved from upper tree levels to leaves"
 
@@ -151,14 +211,7 @@ puts "CTS: $upper_moved registers moved from upper tree levels to leaves"
 # registers to a 709 ps clock slew.
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 foreach {iterm root} $macro_clocks {
-    set nearest ""
-    foreach leaf [tree_leaves $root] {
-        set length [distance $iterm $leaf]
-        if {$nearest eq "" || $length < $nearest_length} {
-            set nearest $leaf
-            set nearest_length $length
-        }
-    }
+    set nearest [nearest_leaf $iterm [tree_leaves $root]]
     set parent $root
     if {$nearest ne ""} {
         foreach driver [$nearest getITerms] {
@@ -327,20 +380,13 @@ foreach root {u_clk_core_mux/u_inv u_hclk_mux/u_inv u_clk_rx_mux/u_inv} {
         if {abs($leaf_mean - $mean) < 0.1} { lappend good_leaves $leaf }
     }
     set moved 0
+    set by_leaf [dict create]
     dict for {sink arrival} $arrivals {
         if {$arrival < $mean + 0.25 || ![llength $good_leaves]} continue
-        set nearest ""
-        foreach leaf $good_leaves {
-            set length [distance $sink $leaf]
-            if {$nearest eq "" || $length < $nearest_length} {
-                set nearest $leaf
-                set nearest_length $length
-            }
-        }
-        $sink disconnect
-        $sink connect $nearest
+        dict lappend by_leaf [nearest_leaf $sink $good_leaves] $sink
         incr moved
     }
+    dict for {leaf sinks} $by_leaf { hang_on_leaf $sinks $leaf }
     estimate_parasitics -placement
     set early [dict create]
     dict for {sink arrival} $arrivals {
