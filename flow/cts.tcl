@@ -121,8 +121,10 @@ proc nearest_leaf {iterm leaves} {
 # within 100 um of the leaf buffer joins the leaf. Farther ones, in groups
 # of neighbours within 100 um, get a clkbuf_4 of their own at the group's
 # centre, driven from the net that drives the leaf buffer, so that they
-# arrive about with the leaf and the leaf keeps its short wires.
-proc hang_on_leaf {iterms leaf} {
+# arrive about with the leaf and the leaf keeps its short wires. Where wires
+# are already estimated, they are estimated again after the moves, since
+# insert_buffer stops on the moved pins' stale parasitics (EST-0104).
+proc hang_on_leaf {iterms leaf {estimated 0}} {
     set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set reach [expr {100 * $dbu}]
     foreach driver [$leaf getITerms] {
@@ -159,6 +161,7 @@ proc hang_on_leaf {iterms leaf} {
             $iterm disconnect
             $iterm connect $parent
         }
+        if {$estimated} { estimate_parasitics -placement }
         set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
         insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location [list $x $y] \
             -buffer_name leaf_extension -net_name leaf_extension_net
@@ -386,7 +389,7 @@ foreach root {u_clk_core_mux/u_inv u_hclk_mux/u_inv u_clk_rx_mux/u_inv} {
         dict lappend by_leaf [nearest_leaf $sink $good_leaves] $sink
         incr moved
     }
-    dict for {leaf sinks} $by_leaf { hang_on_leaf $sinks $leaf }
+    dict for {leaf sinks} $by_leaf { hang_on_leaf $sinks $leaf 1 }
     estimate_parasitics -placement
     set early [dict create]
     dict for {sink arrival} $arrivals {
