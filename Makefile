@@ -5,8 +5,17 @@ export TMPDIR := /tmp
 
 .PHONY: ci check-function lint model signoff clean-signoff
 
-# What CI runs on every landing
-ci: check-function flow-ci
+# What CI runs on every landing: the function checks on 6 threads beside
+# the flow to placement on its fixed 8, with the function log printed after
+# both have ended; it fails if either fails
+ci:
+	mkdir -p build
+	$(MAKE) check-function THREADS=6 > build/ci-function.log 2>&1 & pid=$$!; \
+	$(MAKE) flow-ci; flow=$$?; \
+	wait $$pid; function=$$?; \
+	cat build/ci-function.log; \
+	echo "ci: function checks exit $$function, flow exit $$flow"; \
+	test $$function -eq 0 && test $$flow -eq 0
 
 # Lock, design rules, bench, coverage and mutants
 check-function:

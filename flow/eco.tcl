@@ -99,6 +99,38 @@ foreach inst [$block getInsts] {
 source flow/npc_padding.tcl
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Design rules on the legalized placement
+# Repair on extracted wires sees the nets that it creates without wires
+# (EST-0027), and legalization moves a buffer that it puts over a macro to
+# the macro's nearest edge. Release 1.0 so kept a clkbuf_1 at the response
+# FIFO's halo edge, 800 um from its load (2.75 ns, 149 fF at ss). Repair
+# runs again on placement estimates of the legalized cells, each pass
+# followed by legalization of the cells that it added or resized, until a
+# pass changes nothing or three have run.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set cells [dict create]
+    foreach inst [$block getInsts] { dict set cells [$inst getName] [[$inst getMaster] getName] }
+    estimate_parasitics -placement
+    repair_design -slew_margin 10 -cap_margin 10
+    set changed {}
+    set kept {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend kept $inst
+            }
+        } else {
+            lappend changed $name
+        }
+    }
+    puts "ECO: placement-estimate repair pass $pass changed [llength $changed] cells: [lrange $changed 0 19]"
+    if {[llength $changed]} { detailed_placement }
+    foreach inst $kept { $inst setPlacementStatus PLACED }
+    if {![llength $changed]} break
+}
 check_placement -verbose
 
 # Nets whose pins were added or moved lose their wires and are routed again
@@ -128,7 +160,7 @@ detailed_route \
     -output_drc $eco_dir/route_drc.rpt -verbose 1
 
 # Rerouted long nets can break antenna rules again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     detailed_route \
         -output_drc $eco_dir/route_drc.rpt -verbose 1

@@ -102,7 +102,9 @@ row was added for the clk_rx port skew, and the figures were recorded in
 
 ## Building and testing
 
-CI runs `bash .ci/run`, which runs `make ci`:
+CI runs `bash .ci/run`, which runs `make ci`: the function checks on 6
+threads beside the flow on its fixed 8, so that neither waits for the
+other; it fails if either fails.
 
 - `signoff run signoff/lokrum_dlc.toml --only lock,design,bench,coverage,mutants`:
   the locked limits, the design rules, the eleven bench runs on the RTL, their
