@@ -27,10 +27,11 @@ drt: grt
 	@$(STAGE) drt $(FLOW_DIR)/routed.odb $(STAGE_SCRIPTS) flow/detail_route.tcl $(FLOW_DIR)/grt.odb \
 	    -- $(OPENROAD) flow/detail_route.tcl
 
-# Hold endpoints that routing left get delay cells, from slack on extracted
-# wires with one corner loaded at a time
+# Read nets at the macros' top edges routed straight, then delay cells at
+# the hold endpoints that routing left, from slack on extracted wires with
+# one corner loaded at a time
 eco: drt
-	@$(STAGE) eco $(FLOW_DIR)/eco.odb $(STAGE_SCRIPTS) flow/eco.sh flow/eco_extract.tcl flow/eco_slack.tcl flow/eco.tcl \
+	@$(STAGE) eco $(FLOW_DIR)/eco.odb $(STAGE_SCRIPTS) flow/eco.sh flow/eco_dout.tcl flow/eco_extract.tcl flow/eco_slack.tcl flow/eco.tcl \
 	    constraints/g1.sdc constraints/shift.sdc $(FLOW_DIR)/routed.odb \
 	    -- env NUM_CORES=$(NUM_CORES) flow/eco.sh
 

@@ -8,7 +8,9 @@ rm -rf "$eco_dir"
 mkdir -p "$eco_dir"
 openroad=(openroad -exit -no_init -threads "$NUM_CORES")
 
-"${openroad[@]}" flow/eco_extract.tcl
+# Read nets at the macros' top edges routed straight first
+"${openroad[@]}" flow/eco_dout.tcl
+ECO_DB=dout_routed "${openroad[@]}" flow/eco_extract.tcl
 
 for corner in fast slow; do
     for mode in g2 g1 shift; do

@@ -1,11 +1,13 @@
 # Delay cells at the hold endpoints that the routed database still misses,
-# then incremental routing of the nets that they touch. A second round
+# then incremental routing of the nets that they touch. The first round
+# reads the routed database with its read nets routed straight
+# (eco_dout.tcl). A second round
 # (ECO_ROUND 2) reads the first round's routed result with its own
 # extraction and repairs the design rules once more, since the first
 # round's new nets are routed only after its repair.
 source flow/common.tcl
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-read_db $flow_dir/[expr {$round == 1 ? "routed" : "eco_round1"}].odb
+read_db $flow_dir/[expr {$round == 1 ? "dout_routed" : "eco_round1"}].odb
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -66,7 +68,7 @@ global_route -start_incremental
 # are estimated, the rest keep their extracted values.
 set ::clock_tree_built 1
 setup_timing
-read_spef $eco_dir/[expr {$round == 1 ? "routed" : "eco_round1"}].spef
+read_spef $eco_dir/[expr {$round == 1 ? "dout_routed" : "eco_round1"}].spef
 repair_design -slew_margin 10 -cap_margin 10
 if {$round == 1} {
     repair_timing -setup -setup_margin 0.05 -max_utilization 70 -verbose

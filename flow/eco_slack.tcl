@@ -17,8 +17,8 @@ if {$corner eq "slow"} {
     read_liberty $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
     foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} { read_liberty $views/${sram}_fast.lib }
 }
-read_db $flow_dir/routed.odb
-read_spef $flow_dir/eco/routed.spef
+read_db $flow_dir/dout_routed.odb
+read_spef $flow_dir/eco/dout_routed.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
