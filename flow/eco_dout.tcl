@@ -19,7 +19,8 @@
 #   about 28 um past it) loses its wire and guides, and gets guides that go
 #   up on met4 from the pin's gcell and across on met3 to each load, and
 #   detailed routing routes it inside them.
-# A net with more than four loads is left as it is, and the log names it.
+# A net with more than four loads, antenna diodes aside, is left as it is,
+# and the log names it.
 source flow/common.tcl
 read_db $flow_dir/routed.odb
 
@@ -38,10 +39,16 @@ proc top_outputs {} {
             if {![string match dout* [[$iterm getMTerm] getName]]} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [[$iterm getBBox] yMax] != $top} continue
+            # Antenna diodes count as loads for the guides, not for the limit
             set loads {}
-            foreach other [$net getITerms] { if {$other ne $iterm} { lappend loads $other } }
-            if {![llength $loads] || [llength $loads] > 4} {
-                puts "ECO: [$net getName] has [llength $loads] loads, left"
+            set gates 0
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                lappend loads $other
+                if {![string match *__diode_* [[[$other getInst] getMaster] getName]]} { incr gates }
+            }
+            if {!$gates || $gates > 4} {
+                puts "ECO: [$net getName] has $gates loads, left"
                 continue
             }
             lappend outputs $iterm $loads
@@ -157,9 +164,10 @@ foreach {iterm loads} [top_outputs] {
     set top $pcy
     foreach {lx ly} $points { set top [expr {max($top, [cell_index $ys $ly])}] }
     odb::dbGuide_create $net [dict get $layer met4] [dict get $layer met3] [cell_box $pcx $pcy $pcx $top] 0
-    foreach {lx ly} $points {
-        set lcx [cell_index $xs $lx]
-        set lcy [cell_index $ys $ly]
+    set cells [dict create]
+    foreach {lx ly} $points { dict set cells [list [cell_index $xs $lx] [cell_index $ys $ly]] 1 }
+    foreach cell [dict keys $cells] {
+        lassign $cell lcx lcy
         odb::dbGuide_create $net [dict get $layer met3] [dict get $layer met4] \
             [cell_box [expr {min($pcx, $lcx)}] $lcy [expr {max($pcx, $lcx)}] $lcy] 0
         odb::dbGuide_create $net [dict get $layer met2] [dict get $layer met3] [cell_box $lcx $lcy $lcx $lcy] 0
@@ -167,7 +175,7 @@ foreach {iterm loads} [top_outputs] {
         odb::dbGuide_create $net [dict get $layer li1] [dict get $layer met1] [cell_box $lcx $lcy $lcx $lcy] 0
     }
     incr rerouted
-    puts [format "ECO: %s guides span %.1f um against %.1f um for the box of pin and %d loads" \
+    puts [format "ECO: %s guides span %.1f um against %.1f um for the box of pin and %d loads with diodes" \
         [$net getName] [expr {$length / $dbu}] [expr {$direct / $dbu}] [llength $loads]]
 }
 puts "ECO: $rerouted read nets given straight guides"
