@@ -124,7 +124,9 @@ First review
        other reference clock is stopped at its gate input.
      - Sign-off's slack check, whose gating items cover both mux gates in
        g1 and g2, in the sign-off run of release 1.0 (README, section
-       Sign-off), where slack passes in every mode.
+       Sign-off), where slack passes in every mode. On the fourth pass's
+       layout (commit 447f0f9) the gating items pass again in g1 and g2;
+       the slack group is open there on one RX read register's setup.
    * - R11
      - Clock insertion budgets were tight against the floorplan (clk_link,
        hclk to a far macro, clk_rx around the rows).

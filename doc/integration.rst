@@ -9,9 +9,12 @@ six SRAM macros inside, timed at ss, 1.60 V, 100 C in the modes g2, g1 and
 shift. What is seen at its ports is specified in *lokrum_dlc interface*, and
 how it works in *lokrum_dlc specification*.
 
-Figures are given with their run. The clock, timing and hand-off figures
-come from release 1.0 (*Release 1.0: the sign-off run from a clean
-checkout* in runs/), which took the RTL of commit 8ea418c with
+Figures are given with their run. The hand-off views that ``make
+handoff`` writes now come from the fourth closure pass (commit 447f0f9,
+*Fourth pass: far clock sinks, repair on legalized cells, straight read
+nets* in runs/), and the figures that name it come from there. The other
+clock, timing and hand-off figures come from release 1.0 (*Release 1.0:
+the sign-off run from a clean checkout* in runs/), which took the RTL of commit 8ea418c with
 NUM_CARRIERS = 4 to GDS. Its sign-off run counted 42,275 synthesized cells.
 Some placement figures still come from the first full pass (*The routed
 layout* in runs/), as named. The layout is not signed off, and
@@ -384,7 +387,10 @@ On release 1.0 every port budget is met at ss in every mode. One clk_rx
 port register, u_rx0_lane/in_data[15], stands 0.512 ns from the mean
 arrival of the clk_rx port registers in g2 against the 0.5 ns that
 sign-off allows, so the top level sees that much more spread on the RX
-lane inputs than the block's budget assumes.
+lane inputs than the block's budget assumes. On the fourth pass's layout
+(commit 447f0f9, whose views ``make handoff`` now writes) every port
+register of every clock stands within sign-off's spread in every mode
+(sign-off clocks, 33 of 33 items).
 
 
 Power

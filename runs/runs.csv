@@ -36,3 +36,9 @@ pass3-halo-grt-origin,RTL 8ea418c,global route alone with the grid origin 0.8 um
 release-1.0-grt,RTL 8ea418c,global route and repair of the release run (flow 9762c46),-0.515,-0.96,0.051,0,n/a,2221803,release_1.0.rst
 release-1.0-eco,RTL 8ea418c,two ECO rounds on extracted wires: 197 hold delay cells and design repair on the first round's routing (nominal RC),0.089,0.00,n/a,0,0,n/a,release_1.0.rst
 release-1.0,RTL 8ea418c,make signoff from a clean checkout of 9762c46: SIGNOFF FAIL with 25 groups passed,0.137,0.00,0.016,0,0,661811,release_1.0.rst
+pass4-eco-repair-test,RTL 8ea418c,scratch: second ECO round with design repair on placement estimates after legalization on release 1.0's first-round database; own extraction in g2 at ss: no data slew pin over and 7 dout1 pins over capacitance,n/a,n/a,n/a,n/a,0,n/a,closure_pass4.rst
+pass4-readnet-test,RTL 8ea418c,scratch: read-net step on that database (14 buffers over pins and 35 nets on straight guides); own extraction in g2 at ss: no capacitance or slew pin over,0.11,n/a,n/a,n/a,0,n/a,closure_pass4.rst
+pass4-cts,RTL 8ea418c,clock trees with registers far from their leaf on a clkbuf_4 of their own (flow e766999),0.31,0.00,0.04,n/a,n/a,2192136,closure_pass4.rst
+pass4-grt,RTL 8ea418c,global route and repair (flow e766999),-0.892,-3.04,0.05,0,n/a,2221478,closure_pass4.rst
+pass4-eco,RTL 8ea418c,read-net step and two ECO rounds (flow 0e0c8d5); own extraction of the first round at nominal RC in g2,-0.110,n/a,n/a,0,0,n/a,closure_pass4.rst
+pass4-signoff,RTL 8ea418c,make signoff from a clean checkout of 447f0f9: SIGNOFF FAIL with 27 groups passed (electrical: 5 slew pins on a tie net; record: excepted endpoints; slack open),-0.119,n/a,0.004,0,0,660527,closure_pass4.rst
