@@ -85,8 +85,9 @@ First review
        is now four matched nand2_4 stages behind clkbuf_8 port buffers. On
        the second routed layout, with the hand-off SPEF at each corner, the
        shortest phase is 8.012 ns at ss and 8.011 ns at tt and ff, and on
-       release 1.0 it is 8.010 ns at ss and tt and 8.009 ns at ff. The test
-       passes. Closed.
+       release 1.0 it is 8.010 ns at ss and tt and 8.009 ns at ff; on the
+       fourth pass (commit 447f0f9) 8.011 ns at ss and ff and 8.008 ns at
+       tt. The test passes. Closed.
    * - R7
      - The AHB select reached the mux synchronizers directly, so the PHY
        sampled a frozen word several times during the switch.
@@ -146,7 +147,10 @@ First review
        0.74 ns) and clk_rx's skew (0.95 ns) miss. On release 1.0 clk_link
        (3.36 ns, skew 0.44 ns) and hclk's skew (0.37 ns) meet, while
        clk_core (5.48 ns, skew 1.22 ns), hclk (3.58 ns) and clk_rx
-       (4.07 ns, skew 0.91 ns) miss. This stays open. The
+       (4.07 ns, skew 0.91 ns) miss. On the fourth pass (commit 447f0f9)
+       clk_link (3.37 ns, skew 0.46 ns), hclk's skew (0.39 ns) and clk_rx's
+       insertion (3.89 ns) meet, while clk_core (5.42 ns, skew 1.23 ns),
+       hclk (3.57 ns) and clk_rx's skew (0.76 ns) miss. This stays open. The
        carrier stores' gated trees and the FIFO registers at the western
        macros set the latency.
 

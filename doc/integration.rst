@@ -156,23 +156,26 @@ test asks of each clk_link phase. In the first full pass the netlist
 rate-switch simulation measured a shortest G2 low phase of 7.58 ns at ss at
 the mux output (review finding R6). The path is now four matched NAND
 stages, which gave a shortest phase of 8.010 ns at ss and tt and 8.009 ns
-at ff on release 1.0, in a simulation of the mux cone with the extracted
+at ff on release 1.0, and 8.011 ns at ss and ff and 8.008 ns at tt on the
+fourth pass, in a simulation of the mux cone with the extracted
 delays of the hand-off SPEF. The edges at the pins count too. A transition at
 clk_g1 and clk_g2 under 0.075 ns keeps their share under 10 ps, while
 0.15 ns costs 9 to 23 ps across the corners, and the duty cycle of clk_g2 at
 the pin adds directly.
 
-The clock trees of release 1.0 gave the following in ``make
-clock-report`` on extracted wires at ss, with the minimum under the early
-derate and the maximum under the late one.
+The clock trees of the fourth pass (commit 447f0f9) gave the following in
+``make clock-report`` on extracted wires at ss, with the minimum under the
+early derate and the maximum under the late one (release 1.0: clk_core
+5.48 ns and 1.22 ns, hclk 3.58 ns and 0.37 ns, clk_link 3.36 ns and
+0.44 ns, clk_rx 4.07 ns and 0.91 ns).
 
 =========  ======================  ==========  ========================
 Clock      Insertion (ns)          Skew (ns)   Limits (ns)
 =========  ======================  ==========  ========================
-clk_core   3.84 to 5.48            1.22        insertion 3.5, skew 0.6
-hclk       2.90 to 3.58            0.37        insertion 3.5, skew 0.6
-clk_link   2.63 to 3.36 (G2)       0.44        insertion 4.0, skew 0.6
-clk_rx     2.86 to 4.07            0.91        insertion 4.0, skew 0.6
+clk_core   3.78 to 5.42            1.23        insertion 3.5, skew 0.6
+hclk       2.87 to 3.57            0.39        insertion 3.5, skew 0.6
+clk_link   2.61 to 3.37 (G2)       0.46        insertion 4.0, skew 0.6
+clk_rx     2.82 to 3.89            0.76        insertion 4.0, skew 0.6
 =========  ======================  ==========  ========================
 
 clk_link is measured from the clk_g2 pin through the mux.

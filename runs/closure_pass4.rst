@@ -229,3 +229,19 @@ reaches 1.072 ns only at maximum RC.
 After the run, signoff/pending took a row for the slew, and the figures
 were recorded from this layout with ``signoff run --only
 bench,size,placement,routing,power,slack,constrained,exceptions --record``.
+
+The project's own checks, run by the same ``make signoff``:
+
+.. code-block:: text
+
+    make clock-report    FAIL  clk_core 5.424 ns, skew 1.225; hclk 3.571, skew 0.388;
+                               clk_link 3.365 (G2), skew 0.456 met; clk_rx 3.888 met, skew 0.762
+    make outline-report  PASS  46.00% at floorplan, 51.7% with macros routed
+    make scan-sim        PASS  11,385 flops on eight chains, 3 lockup latches, 0 mismatches
+    make reset-sim       PASS
+    make views-readback  PASS  15 of 15 (runs/views_readback_pass4.txt)
+    make rate-switch     PASS  shortest phase 8.011 ns at ss and ff, 8.008 ns at tt
+
+clk_rx's insertion delay now meets its 4.0 ns (4.07 ns on release 1.0),
+since in_data[15], the latest clk_rx port register there, sits behind its
+own delay buffer beside it.

@@ -11,35 +11,44 @@ block is one flat layout on sky130hd, timed at a 75 MHz core clock at ss,
 
 ![Routed layout](runs/routed_layout.png)
 
-The final layout of release 1.0, signal wires on met1 (blue), met2 (red),
-met3 (green) and met4 (orange), with the six SRAM macros in two rows. The
-carrier assemblers and the register side fill the eastern column.
+The final layout of the fourth closure pass (commit 447f0f9), signal wires
+on met1 (blue), met2 (red), met3 (green) and met4 (orange), with the six
+SRAM macros in two rows. The carrier assemblers and the register side fill
+the eastern column.
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit 9762c46. `make signoff` ran on it once from a clean
-checkout, and every figure below comes from that run (`runs/release_1.0.rst`,
-row `release-1.0` of `runs/runs.csv`). **The block is not signed off.** The
-sign-off verdict is SIGNOFF FAIL, and the misses are listed under *Open items*
-and in `signoff/pending`. The release notes are *lokrum_dlc 1.0 release
-notes* (`doc/release_notes.rst`).
+The latest `make signoff` ran from a clean checkout of commit 447f0f9 (the
+fourth closure pass, `runs/closure_pass4.rst`, row `pass4-signoff` of
+`runs/runs.csv`), and every figure below comes from that run unless the
+row names another. **The block is not signed off.** The verdict is
+SIGNOFF FAIL with 27 groups passed. Setup misses by 0.119 ns on one RX lane 0 read register, and
+five pins at ss exceed the 1 ns slew limit by up to 72 ps; both are listed
+under *Open items* and in `signoff/pending`. The clock slew, port skew and
+capacitance misses of release 1.0 are closed.
+
+Release 1.0 (commit 9762c46) is the last release with release notes
+(*lokrum_dlc 1.0 release notes*, `doc/release_notes.rst`) and its own
+record (`runs/release_1.0.rst`). The integration notes still give release
+1.0's figures except where they name the fourth pass. `make handoff` writes
+the hand-off views of the current layout.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup slack at ss, routed, g2 and g1 | 0 | +0.137 ns | sign-off slack |
-| Hold slack, routed, every mode and corner | 0 | +0.016 ns | sign-off slack |
-| Sign-off in g2, g1 and shift on one layout (exit criterion 1) | SIGNOFF PASS | SIGNOFF FAIL | `signoff run`, release run |
-| Shortest clk_link phase across G1 to G2 to G1, netlist with extracted delays (exit criterion 2) | at least 8.0 ns | 8.009 ns (ff), 8.010 ns at ss and tt, RATE-SWITCH PASS | `make rate-switch` |
+| Setup slack at ss, routed, g2 and g1 | 0 | -0.119 ns on one RX lane 0 read register (missed; release 1.0 +0.137 ns) | sign-off slack |
+| Hold slack, routed, every mode and corner | 0 | +0.004 ns (shift at ff) | sign-off slack |
+| Sign-off in g2, g1 and shift on one layout (exit criterion 1) | SIGNOFF PASS | SIGNOFF FAIL, 27 groups passed | `signoff run` in `make signoff` |
+| Shortest clk_link phase across G1 to G2 to G1, netlist with extracted delays (exit criterion 2) | at least 8.0 ns | 8.008 ns (high phase at tt), 8.011 ns at ss and ff, RATE-SWITCH PASS | `make rate-switch` |
 | Trigger latency at both rates with a payload in flight (exit criterion 3) | at most 5 clk_link cycles | 3 at G2 and 3 at G1 on the RTL and on the final netlist, at most 4 over all runs | `test=workload` in sign-off bench and gatesim |
-| Hand-off views from the final database (exit criterion 4) | GDS, LEF, Liberty, netlist, SPEF, SDC of each mode | all written by `make handoff`, each read back and passed (`runs/views_readback_release_1.0.txt`) | `make handoff`, `make views-readback` |
+| Hand-off views from the final database (exit criterion 4) | GDS, LEF, Liberty, netlist, SPEF, SDC of each mode | all written by `make handoff`, each read back and passed (`runs/views_readback_pass4.txt`) | `make handoff`, `make views-readback` |
 | TX payload samples per 1000 payload words | at least 1333 | 1333 | `test=workload` |
 | TX non-idle words per 1000 clk_link cycles | 1000 | 1000 | `test=workload` |
 | RX samples per 1000 clk_rx cycles, both lanes busy | at least 2666 | 2754 (2666 saturated) | `test=workload`, `test=rx_saturate` |
-| Clock insertion delay, clk_core and hclk | at most 3.5 ns | 5.48 and 3.58 ns (missed) | `make clock-report` |
-| Clock insertion delay, clk_link and clk_rx | at most 4.0 ns | 3.36 ns, and 4.07 ns on clk_rx (missed) | `make clock-report` |
-| Clock skew in each domain | at most 0.6 ns | clk_core 1.22, hclk 0.37, clk_link 0.44, clk_rx 0.91 ns (clk_core and clk_rx missed) | `make clock-report` |
+| Clock insertion delay, clk_core and hclk | at most 3.5 ns | 5.42 and 3.57 ns (missed) | `make clock-report` |
+| Clock insertion delay, clk_link and clk_rx | at most 4.0 ns | 3.37 and 3.89 ns | `make clock-report` |
+| Clock skew in each domain | at most 0.6 ns | clk_core 1.23, hclk 0.39, clk_link 0.46, clk_rx 0.76 ns (clk_core and clk_rx missed) | `make clock-report` |
 | Static IR drop per rail, 4 mW per SRAM | at most 3% | met (sign-off ir, static, 4 mW per SRAM) | sign-off ir |
 | Signal routing on met1 to met4, power on met4 and met5 | as stated | met | sign-off routing and grid |
 | Wide interfaces on the north edge in the PHY's and the DSP's order | as stated | in order, from `integration/north_edge.v` | `scripts/check_floorplan.tcl` in CI |
@@ -54,51 +63,52 @@ notes* (`doc/release_notes.rst`).
 
 ## Closed and open
 
-Against the first full pass's sign-off, the release run stands as follows.
+Against the first full pass's sign-off, release 1.0 and the fourth pass
+stand as follows.
 
-| First pass | Release 1.0 |
-|---|---|
-| setup -0.764 ns at ss on the RX lane FIFO reads | met, +0.137 ns; read registers fixed at their pins through global placement and clocked behind a clkbuf_4 |
-| ahb_hrdata -0.265 ns | met; the scoreboard's head result is registered |
-| one npc.2 error | DRC clean; and2_0 and conb_1 padded at every legalization |
-| 1,611 slew pins, scan_mode at 3.8 ns | 13 pins; scan_mode and the high-fanout nets on placed buffer trees, design repair after the diodes and in two ECO rounds on extracted wires |
-| port skew, clk_rx 0.525 ns and shift 1.92 ns | met in every mode but clk_rx in g2 (0.512 ns) |
-| clock slew 709 ps at the SRAM leaves | the SRAM clock pins on drivers of their own; 325.5 ps remains at one lockup latch |
-| shortest G2 low phase 7.58 ns (review finding R6) | 8.009 ns at ff, 8.010 at ss and tt, four matched NAND stages |
-| reset fault on m_axis_tvalid not caught by the reset simulation | caught, and kept among its bad inputs |
-| `make signoff` never run from a clean checkout | run on the release commit |
+| First pass | Release 1.0 | Fourth pass (447f0f9) |
+|---|---|---|
+| setup -0.764 ns at ss on the RX lane FIFO reads | met, +0.137 ns; read registers fixed at their pins through global placement and clocked behind a clkbuf_4 | -0.119 ns on one read register behind a buffer chain (open) |
+| ahb_hrdata -0.265 ns | met; the scoreboard's head result is registered | met |
+| one npc.2 error | DRC clean; and2_0 and conb_1 padded at every legalization | DRC clean |
+| 1,611 slew pins, scan_mode at 3.8 ns | 13 pins; buffer trees for the high-fanout nets, design repair after the diodes and in two ECO rounds | 5 pins at ss, worst 1.072 ns on a tie net (open) |
+| RX lane dout1 pins up to 132 fF (27.6 allowed) | 87.9 fF | met: read nets routed straight in the ECO |
+| port skew, clk_rx 0.525 ns and shift 1.92 ns | met in every mode but clk_rx in g2 (0.512 ns) | met in every mode |
+| clock slew 709 ps at the SRAM leaves | SRAM clock pins on drivers of their own; 325.5 ps at one lockup latch | met: far registers on clkbuf_4 drivers of their own |
+| shortest G2 low phase 7.58 ns (review finding R6) | 8.009 ns at ff, 8.010 at ss and tt | 8.008 ns at tt, 8.011 at ss and ff |
+| reset fault on m_axis_tvalid not caught by the reset simulation | caught, and kept among its bad inputs | caught |
+| `make signoff` never run from a clean checkout | run on the release commit | run on 447f0f9 |
 
-Open, each also in `signoff/pending` and under *Open items*: the slew and
-capacitance of one repair buffer and of the RX lane 0 read nets
-(electrical), the clock slew at one lockup latch and the clk_rx port skew
-(clocks), and the clock insertion delay and skew limits of the
-specification's clock trees (`make clock-report`). The record group failed
-because `runs/signoff.csv` held the first pass's figures; it was recorded
-from the release layout after the run (`signoff run --record` on the groups
-that give those figures).
+Open, each also in `signoff/pending` and under *Open items*: the setup miss
+on one RX read register and the slew of a tie net (sign-off), and the clock
+insertion delay and skew limits of the specification's clock trees (`make
+clock-report`). The record group failed on the count of endpoints under
+exceptions (3,420 against 3,528 recorded); the figures were recorded from
+this layout after the run (`signoff run --record` on the groups that give
+them).
 
 ## Sign-off
 
-`signoff run signoff/lokrum_dlc.toml` ran every group on the release
+`signoff run signoff/lokrum_dlc.toml` ran every group on the fourth pass's
 layout in g2, g1 and shift, at ss, tt and ff with extracted parasitics (log
-excerpt in `runs/signoff_release_1.0.txt`).
+excerpt in `runs/signoff_pass4.txt`).
 
 | Check | Result | Misses and cause |
 |---|---|---|
 | lock, design, size, structure, equiv, rtl, gatesim, goals | pass | |
 | bench, coverage, mutants | pass | one mutant survives (see *Open items*) |
 | crossings | pass (14 of 14) | |
-| placement, macros, grid, routing, antenna, lvs | pass | |
+| placement, macros, grid, routing, antenna, lvs, drc | pass | |
 | power, ir, corners, parasitics, sdc, constrained, exceptions | pass | |
-| drc | fail on a stale row only | the layout is clean; the pending row for npc.2 had nothing under it |
-| slack | fail on a stale row only | setup +0.137 ns and hold +0.016 ns; the pending row for setup had nothing under it |
-| electrical | open, 10 of 28 | 13 slew pins at ss, worst place15630/A 2.75 ns behind wire18553, a clkbuf_1 of the ECO's repair that stands at the response FIFO's halo edge 800 um from its load; 9 capacitance pins, wire18553 149 fF (81.5) and u_rx0_fifo dout1[11] 87.9 fF (27.6) on the detoured read nets |
-| clocks | fail, 29 of 33 | clock slew 325.5 ps at tt (150) on 34 pins, worst scan_lockup_0_0, 560 um from its leaf buffer; clk_rx port skew 0.512 ns (0.5) in g2 |
-| record | fail, 16 of 19 | `runs/signoff.csv` held the first pass's figures (setup -0.764 ns); recorded from the release layout after the run |
+| clocks | pass (33 of 33) | clock slew and port skew met in every mode |
+| slack | open, 76 of 78 | setup -0.119 ns at ss in g2 and g1 at u_rx0_fifo read_data[20], behind 16 buffers that the repair after global routing strung on its read net while the router detoured it; hold +0.004 ns |
+| electrical | fail, 25 of 28 | 5 slew pins at ss, worst u_ctl_fifo/_0575_/B 1.072 ns: one conb_1 drives a constant-low net to three gates 1,800 um apart and 57 antenna diodes |
+| record | fail, 18 of 19 | excepted endpoints 3,420 against 3,528 recorded; recorded from this layout after the run |
 
-After the run, the two stale rows were removed from `signoff/pending`, a
-row was added for the clk_rx port skew, and the figures were recorded in
-`runs/signoff.csv`. No sign-off has run with those files yet.
+After the run, `signoff/pending` took a row for the slew miss. The setup
+row was written before the run from the project's own extraction of the
+ECO, which read -0.110 ns there. No sign-off has run with the new pending
+file or recorded figures yet.
 
 ## Building and testing
 
@@ -121,15 +131,21 @@ hand-off views and the project's own checks below. It fails if any part
 fails, and runs every part regardless. On the release run it took about four
 hours and a quarter on 8 threads: placement 14 minutes, clock trees 14,
 global routing 19, detailed routing 71, the two ECO rounds 39 and sign-off
-49 minutes, then the hand-off views and own checks 45.
+49 minutes, then the hand-off views and own checks 45. On the fourth pass,
+from the clock trees on: clock trees 18 minutes, global routing 24,
+detailed routing 92 (with scratch runs beside it), the ECO with its
+read-net step 72, sign-off 52, the hand-off views and own checks 34.
 
 The flow's stage targets are `synth`, `floorplan`, `scan`, `pdn`, `place`,
 then `stitch` (scan chains), `cts` (clock trees, with hold repair in shift),
 `grt` (global routing, repair and antenna repair), `drt` (detailed routing),
-`eco` (design and setup repair on extracted wires, and delay cells at the
-hold endpoints that the routed database still misses, timed one corner and
-mode at a time, then a second round of design repair on the first round's
-own routing), `finish` (fill) and `gds`. Each stage writes a database under `build/flow/` and runs
+`eco` (the read nets at the SRAMs' top edges routed straight, with a
+buffer over the pin where the load stands over 80 um away; then design and
+setup repair on extracted wires, and delay cells at the hold endpoints that
+the routed database still misses, timed one corner and mode at a time;
+design repair again on placement estimates after each legalization; and a
+second round of design repair on the first round's own routing), `finish`
+(fill) and `gds`. Each stage writes a database under `build/flow/` and runs
 again only when the content of its inputs changes. `make picture` and
 `make routed-picture` draw the pictures in `runs/`.
 
@@ -178,32 +194,34 @@ sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 ## Open items and known weaknesses
 
 The block is not signed off. These are open, each with its figure from the
-release run and its cause.
+fourth pass's sign-off run (commit 447f0f9) and its cause.
 
-- Electrical: 13 pins over the 1 ns slew limit at ss and 9 over their
-  capacitance limit. The worst is a clkbuf_1 (wire18553) that the ECO's
-  design repair put on a net across the response FIFO macro. Legalization
-  moved it to the macro's halo edge, 800 um from its load, and the second
-  ECO round's repair left it. The RX lane 0 dout1 pins drive up to 87.9 fF
-  against 27.6, because the global router sends the lower macro row's read
-  nets past the macro's end before they climb to their registers. Three
-  attempts at that detour missed (`runs/closure_pass2.rst`,
-  `runs/closure_pass3.rst`). The last, a 2 um halo with the registers in the
-  first row, overflowed in global routing and was taken back. The read
-  registers' clkbuf_4 clock delay covers the setup side of it.
-- Clock slew 325.5 ps at tt on 34 clock pins (150 allowed), the worst at
-  scan_lockup_0_0. The latch stands in the channel over RX lane 0, and the
-  nearest clk_link leaf buffer, to which the flow moved it from an upper
-  tree level, is 560 um away.
-- clk_rx port skew 0.512 ns in g2 at ss (0.5 allowed) on 2 of 76 port
-  registers, the worst u_rx0_lane/in_data[15]. Its cause is not yet traced.
-  The same register sets clk_rx's insertion delay of 4.07 ns.
+- Setup -0.119 ns at ss in g2 and g1, at one endpoint:
+  u_rx0_fifo read_data[20]. Its read net from the macro's dout1[20] passes
+  16 buffers and delay buffers (fanout*, wire*) before the register 12 um
+  above the pin. The repair after global routing strung them along the
+  global router's detour of the read net (up to 17 per net, -0.892 ns at
+  that stage). The ECO's read-net step routes the nets straight, but its
+  setup repair only resized cells on the chain, which now is pure delay.
+  The next fix removes those chains once the nets run straight
+  (`runs/closure_pass4.rst`).
+- Slew: 5 pins over 1 ns at ss (none at tt or ff), the worst
+  u_ctl_fifo/_0575_/B at 1.072 ns. One conb_1 tie cell drives a
+  constant-low net to three gate inputs 1,800 um apart, and the routing's
+  antenna repair hung 57 diodes on it. A tie cell for each load, placed
+  beside it, is the fix; it changes the placement. place15275/A reads
+  1.0006 ns, its cause not traced.
+- The RX lane read nets are met (no SRAM output over its 27.6 fF) only
+  because the ECO reroutes them: the global router still gives the gcell
+  row that holds a lower macro's top 0.8 um no vertical capacity, and the
+  stages before the ECO still see the detour.
 - Clock insertion delay and skew against the specification: clk_core
-  5.48 ns and 1.22 ns, hclk 3.58 ns, clk_rx 4.07 ns and 0.91 ns (`make
-  clock-report` on the extracted layout). Three ways of building the trees
-  did no better than the stock tree (`runs/clock_tree_attempts.rst`). The
-  carrier stores' gated trees and the FIFO registers at the western macros
-  set the latency.
+  5.42 ns and 1.23 ns, hclk 3.57 ns, and clk_rx's skew 0.76 ns (`make
+  clock-report` on the fourth pass's extracted layout; clk_rx's insertion,
+  3.89 ns, now meets its 4.0 ns). Three ways of building the trees did no
+  better than the stock tree (`runs/clock_tree_attempts.rst`). The carrier
+  stores' gated trees and the FIFO registers at the western macros set the
+  latency.
 - The north pins stand 4.6 and 5.06 um apart from 13 to 2,478 um instead of
   5.9 um over the whole core width, because the placement stage divides
   whole microns in integer arithmetic (`flow/pins.tcl`, `place_edge` and
@@ -235,5 +253,7 @@ release run and its cause.
   finding R6 asks. Behind the tree the high phase at the registers is a
   median of 69 ps shorter at ss on the first layout, by a stage-delay
   estimate.
-- CI took about 27 minutes at the last check (commit 769440f), against the
-  20 that it aims at. Synthesis and placement take most of it.
+- CI took 23.5 minutes at the last check (commit 70feaa2, in a clean clone
+  while a flow run used 8 threads beside it), against the 20 that it aims
+  at. The function checks now run beside the flow; synthesis and placement
+  take most of the time.
