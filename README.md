@@ -253,7 +253,7 @@ fourth pass's sign-off run (commit 447f0f9) and its cause.
   finding R6 asks. Behind the tree the high phase at the registers is a
   median of 69 ps shorter at ss on the first layout, by a stage-delay
   estimate.
-- CI took 23.5 minutes at the last check (commit 70feaa2, in a clean clone
-  while a flow run used 8 threads beside it), against the 20 that it aims
-  at. The function checks now run beside the flow; synthesis and placement
+- CI took 24 minutes at the last check (commit 447f0f9, in a clean clone
+  while the flow's ECO and then sign-off used 8 threads beside it), against
+  the 20 that it aims at. The function checks now run beside the flow; synthesis and placement
   take most of the time.
