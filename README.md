@@ -22,10 +22,13 @@ The latest `make signoff` ran from a clean checkout of commit 447f0f9 (the
 fourth closure pass, `runs/closure_pass4.rst`, row `pass4-signoff` of
 `runs/runs.csv`), and every figure below comes from that run unless the
 row names another. **The block is not signed off.** The verdict is
-SIGNOFF FAIL with 27 groups passed. Setup misses by 0.119 ns on one RX lane 0 read register, and
-five pins at ss exceed the 1 ns slew limit by up to 72 ps; both are listed
-under *Open items* and in `signoff/pending`. The clock slew, port skew and
-capacitance misses of release 1.0 are closed.
+SIGNOFF FAIL with 27 groups passed: electrical and record failed, and slack
+is open. Setup misses by 0.119 ns on one RX lane 0 read register, and five
+pins at ss exceed the 1 ns slew limit by up to 72 ps; both are listed under
+*Open items* and in `signoff/pending`. The record group failed on the count
+of endpoints under exceptions, which was recorded from this layout after
+the run. The clock slew, port skew and capacitance misses of release 1.0
+are closed.
 
 Release 1.0 (commit 9762c46) is the last release with release notes
 (*lokrum_dlc 1.0 release notes*, `doc/release_notes.rst`) and its own
