@@ -91,7 +91,7 @@ sign-off):
 This pass's layout
 ------------------
 
-The stages from the clock trees on ran from a clean checkout (/work/release)
+The stages from the clock trees on ran from a clean checkout in a folder of its own
 with the build folder shared by content hash. The read-net step was added
 to the ECO while detailed routing ran. A first start of the ECO stage was
 stopped after six minutes, when its log named seven read nets with up to
