@@ -91,14 +91,14 @@ sign-off):
 This pass's layout
 ------------------
 
-The stages from the clock trees on ran from a clean checkout in a folder of its own
-with the build folder shared by content hash. The read-net step was added
-to the ECO while detailed routing ran. A first start of the ECO stage was
-stopped after six minutes, when its log named seven read nets with up to
+The stages from the clock trees on ran from a clean checkout in a folder of
+its own with the build folder shared by content hash. The read-net step was
+added to the ECO while detailed routing ran. A first start of the ECO stage
+was stopped after six minutes, when its log named seven read nets with up to
 eleven antenna diodes that the four-load limit had left on their detours;
 the stage then ran once on the scripts of commit 0e0c8d5, and sign-off on
-commit 447f0f9, which changes only signoff/pending. Times are on 8 threads, with scratch runs and a CI
-check beside the global and detailed routing.
+commit 447f0f9, which changes only signoff/pending. Times are on 8 threads,
+with scratch runs and a CI check beside the global and detailed routing.
 
 .. list-table::
    :header-rows: 1
