@@ -256,7 +256,7 @@ fourth pass's sign-off run (commit 447f0f9) and its cause.
   finding R6 asks. Behind the tree the high phase at the registers is a
   median of 69 ps shorter at ss on the first layout, by a stage-delay
   estimate.
-- CI took 24 minutes at the last check (commit 447f0f9, in a clean clone
-  while the flow's ECO and then sign-off used 8 threads beside it), against
-  the 20 that it aims at. The function checks now run beside the flow; synthesis and placement
+- CI took 20 minutes at the last check (commit d25cfa9, in a clean clone
+  with nothing beside it; 24 minutes on 447f0f9 with the flow beside it),
+  against the 20 that it aims at. The function checks now run beside the flow; synthesis and placement
   take most of the time.
