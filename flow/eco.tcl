@@ -65,11 +65,14 @@ global_route -start_incremental
 # Design rules and setup on extracted wires
 # The antenna diodes of the last routing rounds and the extracted wires put
 # pins over the slew limit that repair had met on estimated wires. New nets
-# are estimated, the rest keep their extracted values.
+# are estimated, the rest keep their extracted values. The extraction is at
+# nominal RC and sign-off's slow corner at maximum RC, which put a flop's
+# 760 um net at 1.0006 ns in the fourth pass where this repair, with a
+# margin of 10%, had left it: the slew margin is 20%, as at global routing.
 set ::clock_tree_built 1
 setup_timing
 read_spef $eco_dir/[expr {$round == 1 ? "dout_routed" : "eco_round1"}].spef
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 if {$round == 1} {
     repair_timing -setup -setup_margin 0.05 -max_utilization 70 -verbose
 }
@@ -114,7 +117,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set cells [dict create]
     foreach inst [$block getInsts] { dict set cells [$inst getName] [[$inst getMaster] getName] }
     estimate_parasitics -placement
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 10
     set changed {}
     set kept {}
     foreach inst [$block getInsts] {

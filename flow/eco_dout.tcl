@@ -61,10 +61,129 @@ proc centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Step 1: a buffer over the pin for far loads
+# Step 0: buffer chains off the macros' outputs, and one tie cell a load
+# The edits run before the global router's incremental mode, whose
+# callbacks merge the two nets' global routes at a removed buffer and stop
+# (GRT-0703) where the routes of a detoured chain don't meet there. Each
+# edited net loses its guides and wire; incremental routing leaves such a
+# net unrouted, so step 2 gives it guides of its own.
 set locations [dict create]
 foreach inst [$block getInsts] { dict set locations [$inst getName] [$inst getLocation] }
+set edited {}
+proc clear_routing {net} {
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)} [[$inst getMaster] getName]]
+}
+proc is_diode {inst} {
+    return [string match *__diode_* [[$inst getMaster] getName]]
+}
+# Buffers, diodes and other loads that a net reaches through buffers
+proc buffer_tree {net} {
+    set buffers {}
+    set diodes {}
+    set gates 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_diode $inst]} {
+                lappend diodes $inst
+            } elseif {[is_buffer $inst]} {
+                lappend buffers $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } else {
+                incr gates
+            }
+        }
+    }
+    return [list $buffers $diodes $gates]
+}
+set removed 0
+set chains 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [buffer_tree [$iterm getNet]] buffers diodes gates
+        if {![llength $buffers] || $gates > 4} continue
+        set names [lmap buffer $buffers {$buffer getName}]
+        puts "ECO: [[$iterm getNet] getName] reaches $gates loads through [llength $buffers] buffers and [llength $diodes] diodes, removed: $names"
+        foreach diode $diodes { odb::dbInst_destroy $diode }
+        remove_buffers {*}$names
+        incr removed [llength $names]
+        incr chains
+        clear_routing [$iterm getNet]
+        lappend edited [$iterm getNet]
+        lassign [buffer_tree [$iterm getNet]] buffers diodes left
+        if {[llength $buffers] || $left != $gates} {
+            error "ECO: [[$iterm getNet] getName] still reaches [llength $buffers] buffers and $left of $gates loads"
+        }
+    }
+}
+puts "ECO: $removed buffers removed from $chains macro output nets"
+
+# A tie cell that reaches gates over 100 um apart gives way to one tie cell
+# beside each gate. The fourth pass had one conb_1 driving three gates up to
+# 1,851 um apart and 57 antenna diodes along that net (1.072 ns at ss).
+set ties 0
+foreach inst [$block getInsts] {
+    if {![string match *__conb_1 [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set gates {}
+        set diodes {}
+        foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            if {[is_diode [$other getInst]]} { lappend diodes [$other getInst] } else { lappend gates $other }
+        }
+        if {[llength $gates] < 2 || [llength [$net getBTerms]]} continue
+        set gate_xs {}
+        set gate_ys {}
+        foreach gate $gates {
+            lassign [centre $gate] x y
+            lappend gate_xs $x
+            lappend gate_ys $y
+        }
+        set dx [expr {[tcl::mathfunc::max {*}$gate_xs] - [tcl::mathfunc::min {*}$gate_xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$gate_ys] - [tcl::mathfunc::min {*}$gate_ys]}]
+        if {max($dx, $dy) <= 100 * $dbu} continue
+        set port [[$iterm getMTerm] getName]
+        puts [format "ECO: tie net %s reaches %d gates over %.0f x %.0f um and %d diodes, one tie cell a gate" \
+            [$net getName] [llength $gates] [expr {$dx / $dbu}] [expr {$dy / $dbu}] [llength $diodes]]
+        foreach diode $diodes { odb::dbInst_destroy $diode }
+        clear_routing $net
+        lappend edited $net
+        foreach gate [lrange $gates 1 end] {
+            incr ties
+            set tie [odb::dbInst_create $block [$inst getMaster] tie_split_$ties]
+            set tie_net [odb::dbNet_create $block tie_split_net_$ties]
+            $gate disconnect
+            $gate connect $tie_net
+            [$tie findITerm $port] connect $tie_net
+            $tie setLocation {*}[[$gate getInst] getLocation]
+            $tie setPlacementStatus PLACED
+            lappend edited $tie_net
+        }
+        # The old cell moves beside the first gate
+        $inst setLocation {*}[[[lindex $gates 0] getInst] getLocation]
+        dict unset locations [$inst getName]
+    }
+}
+puts "ECO: $ties tie cells added"
+
 global_route -start_incremental
+
+# Step 1: a buffer over the pin for far loads
 set buffered 0
 foreach {iterm loads} [top_outputs] {
     lassign [centre $iterm] px py
@@ -153,7 +272,7 @@ foreach {iterm loads} [top_outputs] {
         set gy1 [expr {max($gy1, [$box yMax])}]
     }
     set length [expr {($gx1 - $gx0) + ($gy1 - $gy0)}]
-    if {$length < $direct + 40 * $dbu} continue
+    if {[llength [$net getGuides]] && $length < $direct + 40 * $dbu} continue
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -180,8 +299,32 @@ foreach {iterm loads} [top_outputs] {
 }
 puts "ECO: $rerouted read nets given straight guides"
 
+# Edited nets still without guides (the tie nets) get the gcells of their
+# pins' box on li1 to met2
+set boxed 0
+foreach net $edited {
+    if {[llength [$net getGuides]]} continue
+    set columns {}
+    set rows {}
+    foreach iterm [$net getITerms] {
+        lassign [centre $iterm] x y
+        lappend columns [cell_index $xs $x]
+        lappend rows [cell_index $ys $y]
+    }
+    set box [cell_box [tcl::mathfunc::min {*}$columns] [tcl::mathfunc::min {*}$rows] \
+        [tcl::mathfunc::max {*}$columns] [tcl::mathfunc::max {*}$rows]]
+    odb::dbGuide_create $net [dict get $layer li1] [dict get $layer met1] $box 0
+    odb::dbGuide_create $net [dict get $layer met1] [dict get $layer met2] $box 0
+    odb::dbGuide_create $net [dict get $layer met2] [dict get $layer met1] $box 0
+    incr boxed
+}
+puts "ECO: $boxed edited nets given the guides of their pins' box"
+
 set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route -output_drc $flow_dir/eco/route_drc.rpt -verbose 1
+foreach net $edited {
+    if {[$net getWire] eq "NULL"} { error "ECO: edited net [$net getName] has no wire after detailed routing" }
+}
 # Antennas on the new wires are left to the first ECO round's repair
 check_antennas
 global_connect
