@@ -181,6 +181,29 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $ties tie cells added"
 
+# The antenna repair names a new diode ANTENNA_<n> from the first n whose
+# name is free, counting up as it adds them, and crashes on a name in use
+# (it reads the box of the cell that it could not create). The diodes
+# removed above leave gaps, so the highest-numbered diodes take their names.
+proc close_diode_gaps {} {
+    set block [ord::get_db_block]
+    set numbers [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> n]} { dict set numbers $n $inst }
+    }
+    set count [dict size $numbers]
+    set free {}
+    for {set n 1} {$n <= $count} {incr n} {
+        if {![dict exists $numbers $n]} { lappend free $n }
+    }
+    set high [lsort -integer -decreasing [lmap n [dict keys $numbers] {expr {$n > $count ? $n : [continue]}}]]
+    foreach n $free m $high {
+        [dict get $numbers $m] rename ANTENNA_$n
+    }
+    puts "ECO: [llength $free] diodes renamed to close the gaps in ANTENNA_1 to ANTENNA_$count"
+}
+close_diode_gaps
+
 global_route -start_incremental
 
 # Step 1: a buffer over the pin for far loads
