@@ -72,6 +72,42 @@ global_route -start_incremental
 set ::clock_tree_built 1
 setup_timing
 read_spef $eco_dir/[expr {$round == 1 ? "dout_routed" : "eco_round1"}].spef
+
+# The scan clock's nets from its port through buffers and delay cells to the
+# clock muxes are data in the flow's constraints, where scan_clk is virtual,
+# and the clock tree stage balanced them for shift. Repair leaves them as
+# they are: in the fifth pass's first ECO run, a 20% margin put a buf_4 on
+# the net into clk_rx's scan delay chain, which came 0.3 ns later at ff and
+# left the shift mode's hold at -0.20 ns on crossing synchronizers.
+proc scan_clock_nets {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm scan_clk] getNet]]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal|inv|clkinv)_} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+set scan_clock [scan_clock_nets]
+set scan_clock_cells {}
+foreach net $scan_clock {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend scan_clock_cells [$iterm getInst] }
+    }
+}
+foreach inst $scan_clock_cells { $inst setDoNotTouch 1 }
+puts "ECO: [llength $scan_clock] scan clock nets and [llength $scan_clock_cells] cells driving them kept from repair"
+
 repair_design -slew_margin 20 -cap_margin 10
 if {$round == 1} {
     repair_timing -setup -setup_margin 0.05 -max_utilization 70 -verbose
@@ -173,4 +209,6 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 check_antennas
 
 global_connect
+foreach net $scan_clock { $net setDoNotTouch 0 }
+foreach inst $scan_clock_cells { $inst setDoNotTouch 0 }
 write_db $flow_dir/[expr {$round == 1 ? "eco_round1" : "eco"}].odb
