@@ -42,3 +42,6 @@ pass4-cts,RTL 8ea418c,clock trees with registers far from their leaf on a clkbuf
 pass4-grt,RTL 8ea418c,global route and repair (flow e766999),-0.892,-3.04,0.05,0,n/a,2221478,closure_pass4.rst
 pass4-eco,RTL 8ea418c,read-net step and two ECO rounds (flow 0e0c8d5); own extraction of the first round at nominal RC in g2,-0.110,n/a,n/a,0,0,n/a,closure_pass4.rst
 pass4-signoff,RTL 8ea418c,make signoff from a clean checkout of 447f0f9: SIGNOFF FAIL with 27 groups passed (electrical: 5 slew pins on a tie net; record: excepted endpoints; slack open),-0.119,n/a,0.004,0,0,660527,closure_pass4.rst
+pass5-readnet-test,RTL 8ea418c,scratch: read-net step with buffer chains removed (661 buffers on 64 outputs) and the tie net split on the fourth pass's routed database; own extraction in g2 at ss before the ECO rounds: worst setup of the clock groups +0.48 ns (clk_link),n/a,n/a,n/a,n/a,0,n/a,closure_pass5.rst
+pass5-eco-a,RTL 8ea418c,ECO stage (flow ef5bb44): stopped in the first round's antenna repair (segfault: a new diode's name was in use after the read-net step removed diodes),n/a,n/a,n/a,n/a,0,n/a,closure_pass5.rst
+pass5-eco-b,RTL 8ea418c,ECO stage (flow c84c683): first round routed with 0 DRC; own extraction of it: setup met (worst +0.19 ns at the clk_link gate) and shift hold -0.20 ns at ff behind a repair buffer on the scan clock's net; stopped in the second round,0.19,0.00,-0.20,n/a,0,n/a,closure_pass5.rst
