@@ -86,8 +86,8 @@ First review
        the second routed layout, with the hand-off SPEF at each corner, the
        shortest phase is 8.012 ns at ss and 8.011 ns at tt and ff, and on
        release 1.0 it is 8.010 ns at ss and tt and 8.009 ns at ff; on the
-       fourth pass (commit 447f0f9) 8.011 ns at ss and ff and 8.008 ns at
-       tt. The test passes. Closed.
+       fourth pass (commit 447f0f9) and the fifth (commit cd01580) 8.011 ns
+       at ss and ff and 8.008 ns at tt. The test passes. Closed.
    * - R7
      - The AHB select reached the mux synchronizers directly, so the PHY
        sampled a frozen word several times during the switch.
@@ -127,7 +127,9 @@ First review
        g1 and g2, in the sign-off run of release 1.0 (README, section
        Sign-off), where slack passes in every mode. On the fourth pass's
        layout (commit 447f0f9) the gating items pass again in g1 and g2;
-       the slack group is open there on one RX read register's setup.
+       the slack group is open there on one RX read register's setup. On
+       the fifth pass's layout (commit cd01580) the whole slack group
+       passes (78 of 78 items) and sign-off gives SIGNOFF PASS. Closed.
    * - R11
      - Clock insertion budgets were tight against the floorplan (clk_link,
        hclk to a far macro, clk_rx around the rows).
@@ -150,9 +152,12 @@ First review
        (4.07 ns, skew 0.91 ns) miss. On the fourth pass (commit 447f0f9)
        clk_link (3.37 ns, skew 0.46 ns), hclk's skew (0.39 ns) and clk_rx's
        insertion (3.89 ns) meet, while clk_core (5.42 ns, skew 1.23 ns),
-       hclk (3.57 ns) and clk_rx's skew (0.76 ns) miss. This stays open. The
-       carrier stores' gated trees and the FIFO registers at the western
-       macros set the latency.
+       hclk (3.57 ns) and clk_rx's skew (0.76 ns) miss. On the fifth pass
+       (commit cd01580) clk_link (3.36 ns, skew 0.46 ns), hclk's skew and
+       clk_rx's insertion (3.89 ns) still meet, while clk_core (5.26 ns,
+       skew 1.07 ns), hclk (3.57 ns) and clk_rx's skew (0.75 ns) miss.
+       This stays open. The carrier stores' gated trees and the FIFO
+       registers at the western macros set the latency.
 
 Not adopted
 ~~~~~~~~~~~

@@ -10,15 +10,16 @@ shift. What is seen at its ports is specified in *lokrum_dlc interface*, and
 how it works in *lokrum_dlc specification*.
 
 Figures are given with their run. The hand-off views that ``make
-handoff`` writes now come from the fourth closure pass (commit 447f0f9,
-*Fourth pass: far clock sinks, repair on legalized cells, straight read
-nets* in runs/), and the figures that name it come from there. The other
+handoff`` writes now come from the fifth closure pass (commit cd01580,
+*Fifth pass: buffer chains off the read nets, one tie cell a gate* in
+runs/), whose layout passes sign-off, and the figures that name it come
+from there. The other
 clock, timing and hand-off figures come from release 1.0 (*Release 1.0:
 the sign-off run from a clean checkout* in runs/), which took the RTL of commit 8ea418c with
 NUM_CARRIERS = 4 to GDS. Its sign-off run counted 42,275 synthesized cells.
 Some placement figures still come from the first full pass (*The routed
-layout* in runs/), as named. The layout is not signed off, and
-signoff/pending lists each miss with its figure.
+layout* in runs/), as named. signoff/pending lists what is still open
+(the specification's clock tree limits, which sign-off does not judge).
 
 
 Outline and pins
@@ -157,25 +158,26 @@ rate-switch simulation measured a shortest G2 low phase of 7.58 ns at ss at
 the mux output (review finding R6). The path is now four matched NAND
 stages, which gave a shortest phase of 8.010 ns at ss and tt and 8.009 ns
 at ff on release 1.0, and 8.011 ns at ss and ff and 8.008 ns at tt on the
-fourth pass, in a simulation of the mux cone with the extracted
+fourth and fifth passes, in a simulation of the mux cone with the extracted
 delays of the hand-off SPEF. The edges at the pins count too. A transition at
 clk_g1 and clk_g2 under 0.075 ns keeps their share under 10 ps, while
 0.15 ns costs 9 to 23 ps across the corners, and the duty cycle of clk_g2 at
 the pin adds directly.
 
-The clock trees of the fourth pass (commit 447f0f9) gave the following in
+The clock trees of the fifth pass (commit cd01580) gave the following in
 ``make clock-report`` on extracted wires at ss, with the minimum under the
 early derate and the maximum under the late one (release 1.0: clk_core
 5.48 ns and 1.22 ns, hclk 3.58 ns and 0.37 ns, clk_link 3.36 ns and
-0.44 ns, clk_rx 4.07 ns and 0.91 ns).
+0.44 ns, clk_rx 4.07 ns and 0.91 ns; fourth pass: clk_core 5.42 ns and
+1.23 ns).
 
 =========  ======================  ==========  ========================
 Clock      Insertion (ns)          Skew (ns)   Limits (ns)
 =========  ======================  ==========  ========================
-clk_core   3.78 to 5.42            1.23        insertion 3.5, skew 0.6
-hclk       2.87 to 3.57            0.39        insertion 3.5, skew 0.6
-clk_link   2.61 to 3.37 (G2)       0.46        insertion 4.0, skew 0.6
-clk_rx     2.82 to 3.89            0.76        insertion 4.0, skew 0.6
+clk_core   3.77 to 5.26            1.07        insertion 3.5, skew 0.6
+hclk       2.88 to 3.57            0.39        insertion 3.5, skew 0.6
+clk_link   2.61 to 3.36 (G2)       0.46        insertion 4.0, skew 0.6
+clk_rx     2.84 to 3.89            0.75        insertion 4.0, skew 0.6
 =========  ======================  ==========  ========================
 
 clk_link is measured from the clk_g2 pin through the mux.
@@ -390,10 +392,10 @@ On release 1.0 every port budget is met at ss in every mode. One clk_rx
 port register, u_rx0_lane/in_data[15], stands 0.512 ns from the mean
 arrival of the clk_rx port registers in g2 against the 0.5 ns that
 sign-off allows, so the top level sees that much more spread on the RX
-lane inputs than the block's budget assumes. On the fourth pass's layout
-(commit 447f0f9, whose views ``make handoff`` now writes) every port
-register of every clock stands within sign-off's spread in every mode
-(sign-off clocks, 33 of 33 items).
+lane inputs than the block's budget assumes. On the fourth and fifth
+passes' layouts (the fifth, commit cd01580, is the one whose views ``make
+handoff`` now writes) every port register of every clock stands within
+sign-off's spread in every mode (sign-off clocks, 33 of 33 items).
 
 
 Power

@@ -45,3 +45,6 @@ pass4-signoff,RTL 8ea418c,make signoff from a clean checkout of 447f0f9: SIGNOFF
 pass5-readnet-test,RTL 8ea418c,scratch: read-net step with buffer chains removed (661 buffers on 64 outputs) and the tie net split on the fourth pass's routed database; own extraction in g2 at ss before the ECO rounds: worst setup of the clock groups +0.48 ns (clk_link),n/a,n/a,n/a,n/a,0,n/a,closure_pass5.rst
 pass5-eco-a,RTL 8ea418c,ECO stage (flow ef5bb44): stopped in the first round's antenna repair (segfault: a new diode's name was in use after the read-net step removed diodes),n/a,n/a,n/a,n/a,0,n/a,closure_pass5.rst
 pass5-eco-b,RTL 8ea418c,ECO stage (flow c84c683): first round routed with 0 DRC; own extraction of it: setup met (worst +0.19 ns at the clk_link gate) and shift hold -0.20 ns at ff behind a repair buffer on the scan clock's net; stopped in the second round,0.19,0.00,-0.20,n/a,0,n/a,closure_pass5.rst
+pass5-eco,RTL 8ea418c,read-net step (buffer chains removed and tie net split) and two ECO rounds with the scan clock nets kept from repair (flow 0d955c6); own extraction of the final database at nominal RC: setup +0.20 ns in g2 and hold +0.02 ns in shift at ff,0.20,0.00,0.02,0,0,n/a,closure_pass5.rst
+pass5-record,RTL 8ea418c,signoff run --only size placement routing power slack constrained exceptions --record on the fifth pass's layout (checkout of 0d955c6 whose signoff/pending still held the setup row: slack failed on that row alone),0.082,n/a,0.003,0,n/a,656093,closure_pass5.rst
+pass5-signoff,RTL 8ea418c,make signoff from a clean checkout of cd01580: SIGNOFF PASS with 30 groups passed; own checks pass except make clock-report (clk_core and hclk insertion and clk_core and clk_rx skew),0.082,n/a,0.003,0,0,656093,closure_pass5.rst

@@ -11,51 +11,48 @@ block is one flat layout on sky130hd, timed at a 75 MHz core clock at ss,
 
 ![Routed layout](runs/routed_layout.png)
 
-The final layout of the fourth closure pass (commit 447f0f9), signal wires
+The final layout of the fifth closure pass (commit cd01580), signal wires
 on met1 (blue), met2 (red), met3 (green) and met4 (orange), with the six
 SRAM macros in two rows. The carrier assemblers and the register side fill
 the eastern column.
 
 ## Status
 
-The latest `make signoff` ran from a clean checkout of commit 447f0f9 (the
-fourth closure pass, `runs/closure_pass4.rst`, row `pass4-signoff` of
+The latest `make signoff` ran from a clean checkout of commit cd01580 (the
+fifth closure pass, `runs/closure_pass5.rst`, row `pass5-signoff` of
 `runs/runs.csv`), and every figure below comes from that run unless the
-row names another. **The block is not signed off.** The verdict is
-SIGNOFF FAIL with 27 groups passed: electrical and record failed, and slack
-is open. Setup misses by 0.119 ns on one RX lane 0 read register, and five
-pins at ss exceed the 1 ns slew limit by up to 72 ps; both are listed under
-*Open items* and in `signoff/pending`. The record group failed on the count
-of endpoints under exceptions, which was recorded from this layout after
-the run. The clock slew, port skew and capacitance misses of release 1.0
-are closed.
+row names another. The verdict is **SIGNOFF PASS** with 30 groups passed and none failed or open
+(frozen, rebuilt, levels and faults have nothing to judge). The project's own clock
+report still misses the specification's insertion delay and skew limits on
+clk_core, hclk and clk_rx (listed in `signoff/pending` as a project row and
+under *Open items*); every other own check passes.
 
 Release 1.0 (commit 9762c46) is the last release with release notes
 (*lokrum_dlc 1.0 release notes*, `doc/release_notes.rst`) and its own
 record (`runs/release_1.0.rst`). The integration notes still give release
-1.0's figures except where they name the fourth pass. `make handoff` writes
+1.0's figures except where they name the fifth pass. `make handoff` writes
 the hand-off views of the current layout.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup slack at ss, routed, g2 and g1 | 0 | -0.119 ns on one RX lane 0 read register (missed; release 1.0 +0.137 ns) | sign-off slack |
-| Hold slack, routed, every mode and corner | 0 | +0.004 ns (shift at ff) | sign-off slack |
-| Sign-off in g2, g1 and shift on one layout (exit criterion 1) | SIGNOFF PASS | SIGNOFF FAIL, 27 groups passed | `signoff run` in `make signoff` |
+| Setup slack at ss, routed, g2 and g1 | 0 | +0.082 ns (fourth pass -0.119 ns) | sign-off slack |
+| Hold slack, routed, every mode and corner | 0 | +0.003 ns | sign-off slack |
+| Sign-off in g2, g1 and shift on one layout (exit criterion 1) | SIGNOFF PASS | SIGNOFF PASS, 30 groups passed | `signoff run` in `make signoff` |
 | Shortest clk_link phase across G1 to G2 to G1, netlist with extracted delays (exit criterion 2) | at least 8.0 ns | 8.008 ns (high phase at tt), 8.011 ns at ss and ff, RATE-SWITCH PASS | `make rate-switch` |
 | Trigger latency at both rates with a payload in flight (exit criterion 3) | at most 5 clk_link cycles | 3 at G2 and 3 at G1 on the RTL and on the final netlist, at most 4 over all runs | `test=workload` in sign-off bench and gatesim |
-| Hand-off views from the final database (exit criterion 4) | GDS, LEF, Liberty, netlist, SPEF, SDC of each mode | all written by `make handoff`, each read back and passed (`runs/views_readback_pass4.txt`) | `make handoff`, `make views-readback` |
+| Hand-off views from the final database (exit criterion 4) | GDS, LEF, Liberty, netlist, SPEF, SDC of each mode | all written by `make handoff`, each read back and passed (`runs/views_readback_pass5.txt`) | `make handoff`, `make views-readback` |
 | TX payload samples per 1000 payload words | at least 1333 | 1333 | `test=workload` |
 | TX non-idle words per 1000 clk_link cycles | 1000 | 1000 | `test=workload` |
 | RX samples per 1000 clk_rx cycles, both lanes busy | at least 2666 | 2754 (2666 saturated) | `test=workload`, `test=rx_saturate` |
-| Clock insertion delay, clk_core and hclk | at most 3.5 ns | 5.42 and 3.57 ns (missed) | `make clock-report` |
-| Clock insertion delay, clk_link and clk_rx | at most 4.0 ns | 3.37 and 3.89 ns | `make clock-report` |
-| Clock skew in each domain | at most 0.6 ns | clk_core 1.23, hclk 0.39, clk_link 0.46, clk_rx 0.76 ns (clk_core and clk_rx missed) | `make clock-report` |
+| Clock insertion delay, clk_core and hclk | at most 3.5 ns | 5.26 and 3.57 ns (missed) | `make clock-report` |
+| Clock insertion delay, clk_link and clk_rx | at most 4.0 ns | 3.36 and 3.89 ns | `make clock-report` |
+| Clock skew in each domain | at most 0.6 ns | clk_core 1.07, hclk 0.39, clk_link 0.46, clk_rx 0.75 ns (clk_core and clk_rx missed) | `make clock-report` |
 | Static IR drop per rail, 4 mW per SRAM | at most 3% | met (sign-off ir, static, 4 mW per SRAM) | sign-off ir |
 | Signal routing on met1 to met4, power on met4 and met5 | as stated | met | sign-off routing and grid |
 | Wide interfaces on the north edge in the PHY's and the DSP's order | as stated | in order, from `integration/north_edge.v` | `scripts/check_floorplan.tcl` in CI |
-| Outline 2:1 at 46% starting utilization | 2:1, 46% | 2.0000:1, 46.00% at floorplan, 51.7% routed with macros | `make outline-report` |
+| Outline 2:1 at 46% starting utilization | 2:1, 46% | 2.0000:1, 46.00% at floorplan, 51.6% routed with macros | `make outline-report` |
 | Die, locked at freeze | at most 4,362,822 um2 | 2,953.92 x 1,476.96 um, 4,362,822 um2 | sign-off size |
 | Synthesized cells | about 36,000 (ceiling 72,000) | 42,275 | sign-off size |
 | SRAM macros | six | six | sign-off macros |
@@ -66,37 +63,34 @@ the hand-off views of the current layout.
 
 ## Closed and open
 
-Against the first full pass's sign-off, release 1.0 and the fourth pass
-stand as follows.
+Against the first full pass's sign-off, release 1.0, the fourth pass and
+the fifth stand as follows.
 
-| First pass | Release 1.0 | Fourth pass (447f0f9) |
-|---|---|---|
-| setup -0.764 ns at ss on the RX lane FIFO reads | met, +0.137 ns; read registers fixed at their pins through global placement and clocked behind a clkbuf_4 | -0.119 ns on one read register behind a buffer chain (open) |
-| ahb_hrdata -0.265 ns | met; the scoreboard's head result is registered | met |
-| one npc.2 error | DRC clean; and2_0 and conb_1 padded at every legalization | DRC clean |
-| 1,611 slew pins, scan_mode at 3.8 ns | 13 pins; buffer trees for the high-fanout nets, design repair after the diodes and in two ECO rounds | 5 pins at ss, worst 1.072 ns on a tie net (open) |
-| RX lane dout1 pins up to 132 fF (27.6 allowed) | 87.9 fF | met: read nets routed straight in the ECO |
-| port skew, clk_rx 0.525 ns and shift 1.92 ns | met in every mode but clk_rx in g2 (0.512 ns) | met in every mode |
-| clock slew 709 ps at the SRAM leaves | SRAM clock pins on drivers of their own; 325.5 ps at one lockup latch | met: far registers on clkbuf_4 drivers of their own |
-| shortest G2 low phase 7.58 ns (review finding R6) | 8.009 ns at ff, 8.010 at ss and tt | 8.008 ns at tt, 8.011 at ss and ff |
-| reset fault on m_axis_tvalid not caught by the reset simulation | caught, and kept among its bad inputs | caught |
-| `make signoff` never run from a clean checkout | run on the release commit | run on 447f0f9 |
+| First pass | Release 1.0 | Fourth pass (447f0f9) | Fifth pass (cd01580) |
+|---|---|---|---|
+| setup -0.764 ns at ss on the RX lane FIFO reads | met, +0.137 ns; read registers fixed at their pins through global placement and clocked behind a clkbuf_4 | -0.119 ns on one read register behind a buffer chain | met, +0.082 ns: the ECO removes the 661 buffers that the repair at global routing strung on 64 detoured read nets |
+| ahb_hrdata -0.265 ns | met; the scoreboard's head result is registered | met | met |
+| one npc.2 error | DRC clean; and2_0 and conb_1 padded at every legalization | DRC clean | DRC clean |
+| 1,611 slew pins, scan_mode at 3.8 ns | 13 pins; buffer trees for the high-fanout nets, design repair after the diodes and in two ECO rounds | 5 pins at ss, worst 1.072 ns on a tie net | met: one tie cell a gate, and a 20% slew margin in the ECO's repair |
+| RX lane dout1 pins up to 132 fF (27.6 allowed) | 87.9 fF | met: read nets routed straight in the ECO | met |
+| port skew, clk_rx 0.525 ns and shift 1.92 ns | met in every mode but clk_rx in g2 (0.512 ns) | met in every mode | met in every mode |
+| clock slew 709 ps at the SRAM leaves | SRAM clock pins on drivers of their own; 325.5 ps at one lockup latch | met: far registers on clkbuf_4 drivers of their own | met |
+| shortest G2 low phase 7.58 ns (review finding R6) | 8.009 ns at ff, 8.010 at ss and tt | 8.008 ns at tt, 8.011 at ss and ff | 8.008 ns at tt, 8.011 at ss and ff |
+| reset fault on m_axis_tvalid not caught by the reset simulation | caught, and kept among its bad inputs | caught | caught |
+| `make signoff` never run from a clean checkout | run on the release commit | run on 447f0f9 | run on cd01580 |
 
-Open, each also in `signoff/pending` and under *Open items*: the setup miss
-on one RX read register and the slew of a tie net (sign-off), and the clock
-insertion delay and skew limits of the specification's clock trees (`make
-clock-report`). The record group failed on the count of endpoints under
-exceptions (3,420 against 3,528 recorded); the figures were recorded from
-this layout after the run (`signoff run --record` on the groups that give
-them).
+Open, in `signoff/pending` as a project row and under *Open items*: the
+clock insertion delay and skew limits of the specification's clock trees
+(`make clock-report`), which three ways of building the trees have missed.
+Nothing that sign-off judges is open.
 
 ## Sign-off
 
-`signoff run signoff/lokrum_dlc.toml` ran every group on the fourth pass's
+`signoff run signoff/lokrum_dlc.toml` ran every group on the fifth pass's
 layout in g2, g1 and shift, at ss, tt and ff with extracted parasitics (log
-excerpt in `runs/signoff_pass4.txt`).
+excerpt in `runs/signoff_pass5.txt`).
 
-| Check | Result | Misses and cause |
+| Check | Result | Notes |
 |---|---|---|
 | lock, design, size, structure, equiv, rtl, gatesim, goals | pass | |
 | bench, coverage, mutants | pass | one mutant survives (see *Open items*) |
@@ -104,14 +98,13 @@ excerpt in `runs/signoff_pass4.txt`).
 | placement, macros, grid, routing, antenna, lvs, drc | pass | |
 | power, ir, corners, parasitics, sdc, constrained, exceptions | pass | |
 | clocks | pass (33 of 33) | clock slew and port skew met in every mode |
-| slack | open, 76 of 78 | setup -0.119 ns at ss in g2 and g1 at u_rx0_fifo read_data[20], behind 16 buffers that the repair after global routing strung on its read net while the router detoured it; hold +0.004 ns |
-| electrical | fail, 25 of 28 | 5 slew pins at ss, worst u_ctl_fifo/_0575_/B 1.072 ns: one conb_1 drives a constant-low net to three gates 1,800 um apart and 57 antenna diodes |
-| record | fail, 18 of 19 | excepted endpoints 3,420 against 3,528 recorded; recorded from this layout after the run |
+| slack | pass (78 of 78) | setup +0.082 ns at ss in g2 (u_tx_lane buffer_word[0][4] enable, clk_link); hold +0.003 ns in shift at ff |
+| electrical | pass (28 of 28) | |
+| record | pass (19 of 19) | figures recorded from this layout just before the run (`signoff run --only size,placement,routing,power,slack,constrained,exceptions --record`) |
 
-After the run, `signoff/pending` took a row for the slew miss. The setup
-row was written before the run from the project's own extraction of the
-ECO, which read -0.110 ns there. No sign-off has run with the new pending
-file or recorded figures yet.
+The setup and slew rows left `signoff/pending` before the run, on the
+project's own extraction of the ECO result (setup +0.20 ns in g2, hold
++0.02 ns in shift, no data pin over slew or capacitance at nominal RC).
 
 ## Building and testing
 
@@ -137,13 +130,17 @@ global routing 19, detailed routing 71, the two ECO rounds 39 and sign-off
 49 minutes, then the hand-off views and own checks 45. On the fourth pass,
 from the clock trees on: clock trees 18 minutes, global routing 24,
 detailed routing 92 (with scratch runs beside it), the ECO with its
-read-net step 72, sign-off 52, the hand-off views and own checks 34.
+read-net step 72, sign-off 52, the hand-off views and own checks 34. On the
+fifth pass, from the ECO on: the ECO 63 minutes, the record run 18, sign-off
+46, the own checks 12 (the hand-off views written beside the record run).
 
 The flow's stage targets are `synth`, `floorplan`, `scan`, `pdn`, `place`,
 then `stitch` (scan chains), `cts` (clock trees, with hold repair in shift),
 `grt` (global routing, repair and antenna repair), `drt` (detailed routing),
-`eco` (the read nets at the SRAMs' top edges routed straight, with a
-buffer over the pin where the load stands over 80 um away; then design and
+`eco` (the buffer chains that repair strung on the SRAMs' read nets
+removed, one tie cell beside each gate of a far-spread tie net, and the
+read nets at the SRAMs' top edges routed straight, with a buffer over the
+pin where the load stands over 80 um away; then design and
 setup repair on extracted wires, and delay cells at the hold endpoints that
 the routed database still misses, timed one corner and mode at a time;
 design repair again on placement estimates after each legalization; and a
@@ -196,35 +193,28 @@ sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 
 ## Open items and known weaknesses
 
-The block is not signed off. These are open, each with its figure from the
-fourth pass's sign-off run (commit 447f0f9) and its cause.
+Sign-off passes on the fifth pass's layout (commit cd01580). These are
+open or known, each with its figure from that run and its cause.
 
-- Setup -0.119 ns at ss in g2 and g1, at one endpoint:
-  u_rx0_fifo read_data[20]. Its read net from the macro's dout1[20] passes
-  16 buffers and delay buffers (fanout*, wire*) before the register 12 um
-  above the pin. The repair after global routing strung them along the
-  global router's detour of the read net (up to 17 per net, -0.892 ns at
-  that stage). The ECO's read-net step routes the nets straight, but its
-  setup repair only resized cells on the chain, which now is pure delay.
-  The next fix removes those chains once the nets run straight
-  (`runs/closure_pass4.rst`).
-- Slew: 5 pins over 1 ns at ss (none at tt or ff), the worst
-  u_ctl_fifo/_0575_/B at 1.072 ns. One conb_1 tie cell drives a
-  constant-low net to three gate inputs 1,800 um apart, and the routing's
-  antenna repair hung 57 diodes on it. A tie cell for each load, placed
-  beside it, is the fix; it changes the placement. place15275/A reads
-  1.0006 ns, its cause not traced.
-- The RX lane read nets are met (no SRAM output over its 27.6 fF) only
-  because the ECO reroutes them: the global router still gives the gcell
-  row that holds a lower macro's top 0.8 um no vertical capacity, and the
-  stages before the ECO still see the detour.
 - Clock insertion delay and skew against the specification: clk_core
-  5.42 ns and 1.23 ns, hclk 3.57 ns, and clk_rx's skew 0.76 ns (`make
-  clock-report` on the fourth pass's extracted layout; clk_rx's insertion,
-  3.89 ns, now meets its 4.0 ns). Three ways of building the trees did no
+  5.26 ns and 1.07 ns, hclk 3.57 ns, and clk_rx's skew 0.75 ns (`make
+  clock-report` on the fifth pass's extracted layout; clk_rx's insertion,
+  3.89 ns, and clk_link meet). Three ways of building the trees did no
   better than the stock tree (`runs/clock_tree_attempts.rst`). The carrier
   stores' gated trees and the FIFO registers at the western macros set the
   latency.
+- Hold is met by 3.4 ps at ff in shift (u_ahb_regs counter synchronizer,
+  behind a crossing from g_unpack[1]), and setup by 82 ps at ss in g2: the
+  layout has little margin either way.
+- The RX lane read nets are met only because the ECO reworks them: the
+  global router gives the gcell row that holds a lower macro's top 0.8 um
+  no vertical capacity, so the stages before the ECO detour those nets and
+  the repair at global routing strings buffers along the detours (661 on
+  64 nets, removed again in the ECO's read-net step). The stages before the
+  ECO still see the detour and its delay.
+- The ECO holds the scan clock's nets from its port to the clock muxes
+  dont_touch, since the flow's constraints treat them as data; the stages
+  before the ECO still repair them as data nets.
 - The north pins stand 4.6 and 5.06 um apart from 13 to 2,478 um instead of
   5.9 um over the whole core width, because the placement stage divides
   whole microns in integer arithmetic (`flow/pins.tcl`, `place_edge` and
@@ -256,7 +246,5 @@ fourth pass's sign-off run (commit 447f0f9) and its cause.
   finding R6 asks. Behind the tree the high phase at the registers is a
   median of 69 ps shorter at ss on the first layout, by a stage-delay
   estimate.
-- CI took 20 minutes at the last check (commit d25cfa9, in a clean clone
-  with nothing beside it; 24 minutes on 447f0f9 with the flow beside it),
-  against the 20 that it aims at. The function checks now run beside the flow; synthesis and placement
+- CI took CI_TIME The function checks now run beside the flow; synthesis and placement
   take most of the time.
