@@ -21,11 +21,13 @@ the eastern column.
 The latest `make signoff` ran from a clean checkout of commit cd01580 (the
 fifth closure pass, `runs/closure_pass5.rst`, row `pass5-signoff` of
 `runs/runs.csv`), and every figure below comes from that run unless the
-row names another. The verdict is **SIGNOFF PASS** with 30 groups passed and none failed or open
-(frozen, rebuilt, levels and faults have nothing to judge). The project's own clock
-report still misses the specification's insertion delay and skew limits on
-clk_core, hclk and clk_rx (listed in `signoff/pending` as a project row and
-under *Open items*); every other own check passes.
+row names another. The sign-off verdict is **SIGNOFF PASS** with 30
+groups passed and none failed or open (frozen, rebuilt, levels and faults
+have nothing to judge). The project's own clock report still misses the
+specification's insertion delay and skew limits on clk_core, hclk and
+clk_rx (listed in `signoff/pending` as a project row and under *Open
+items*), so `make signoff` as a whole exits with an error; every other own
+check passes.
 
 Release 1.0 (commit 9762c46) is the last release with release notes
 (*lokrum_dlc 1.0 release notes*, `doc/release_notes.rst`) and its own
@@ -246,5 +248,7 @@ open or known, each with its figure from that run and its cause.
   finding R6 asks. Behind the tree the high phase at the registers is a
   median of 69 ps shorter at ss on the first layout, by a stage-delay
   estimate.
-- CI took CI_TIME The function checks now run beside the flow; synthesis and placement
-  take most of the time.
+- CI took 20 minutes at the last check (commit cd01580, in a clean clone,
+  with the own checks of `make signoff` running beside it), against the 20
+  that it aims at. The function checks run beside the flow; synthesis and
+  placement take most of the time.
