@@ -73,5 +73,25 @@ placing the capture registers.
      - 7,976
      - 6,432
 
+Own checks
+----------
+
+``make rate-switch`` and ``make clock-report`` ran on this layout. The
+rate switch failed (review finding R6). Its shortest G2 low phase was
+7.58 ns at ss, 7.74 ns at tt and 7.84 ns at ff against 8.0 ns, because the
+mux2i and the clkinv_8 that drove the clk_link trunk both put their slow
+edge on the falling edge of clk_link. The clock report, on extracted wires
+at ss, gave these trees, with the minimum insertion under the early derate
+and the maximum under the late one.
+
+=========  ===================  ==========  ===========
+Clock      Insertion (ns)       Skew (ns)   Limits met
+=========  ===================  ==========  ===========
+clk_core   3.71 to 5.24         0.95        neither
+hclk       2.98 to 3.92         0.43        skew
+clk_link   2.92 to 3.96 (G2)    0.52        both
+clk_rx     2.81 to 4.48         1.18        neither
+=========  ===================  ==========  ===========
+
 Not checked here: the sign-off results of this layout, which are kept in
 ``runs/signoff_first_pass.txt``.

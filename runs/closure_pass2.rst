@@ -219,6 +219,10 @@ corner, printed these lines.
     make clock-report   clk_core 5.145 / 1.123, hclk 3.604 / 0.738,
                         clk_link 3.363 / 0.475, clk_rx 3.903 / 0.947 ns       FAIL
 
+The reset simulation now samples the control outputs before any clock edge
+in reset. The first pass's version missed one of its own bad inputs, the
+reset dropped from the m_axis_tvalid flop, and this one catches it.
+
 Still failing after this pass: setup on 2 endpoints (-0.119 ns), 28 slew
 and 13 capacitance pins, clock slew of 510 ps on 4 pins, and ``make
 clock-report``. Not checked: the DRC of the final layout, which was not

@@ -1,5 +1,5 @@
 Fourth pass: far clock sinks, repair on legalized cells, straight read nets
-==========================================================================
+===========================================================================
 
 The fourth pass takes release 1.0's remaining sign-off misses (clock slew,
 clk_rx port skew, slew and capacitance) to their causes. It runs the RTL of
@@ -245,3 +245,6 @@ The project's own checks, run by the same ``make signoff``:
 clk_rx's insertion delay now meets its 4.0 ns (4.07 ns on release 1.0),
 since in_data[15], the latest clk_rx port register there, sits behind its
 own delay buffer beside it.
+
+The ECO stage with its read-net step took 72 minutes in all, sign-off 52
+and the hand-off views and own checks 34, on 8 threads.

@@ -236,6 +236,7 @@ The project's own checks, run by the same ``make signoff``:
     make rate-switch     PASS  shortest phase 8.011 ns at ss and ff, 8.008 ns at tt
 
 The clock report's misses stay open under the three-attempt rule
-(runs/clock_tree_attempts.rst). ``make signoff`` took 58 minutes after the
-ECO: sign-off 46 (DRC the longest part), the hand-off views, which had
-been written beside the record run, and the own checks 12.
+(runs/clock_tree_attempts.rst). The record run took 18 minutes.
+``make signoff`` took 58 minutes after the ECO: sign-off 46 (DRC the
+longest part), the hand-off views, which had been written beside the
+record run, and the own checks 12.

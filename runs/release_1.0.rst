@@ -45,6 +45,11 @@ Stages
    * - sign-off
      - 49 min
      - SIGNOFF FAIL, 25 groups passed
+   * - hand-off views and own checks
+     - 45 min
+     -
+
+The whole run took about four hours and a quarter.
 
 Sign-off
 --------
@@ -187,7 +192,7 @@ Own checks
    * - ``make clock-report``
      - FAIL: clk_core insertion 5.477 ns and skew 1.215 ns, hclk insertion
        3.580 ns, clk_rx insertion 4.070 ns and skew 0.908 ns; clk_link
-       3.361 ns and 0.439 ns met
+       3.361 ns and 0.439 ns, and hclk's skew, 0.37 ns, met
    * - ``make outline-report``
      - PASS: 2.0000:1, 46.00% starting utilization, 51.7% with macros
    * - ``make scan-sim``
