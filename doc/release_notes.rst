@@ -1,5 +1,301 @@
-lokrum_dlc 1.0 release notes
-============================
+lokrum_dlc release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit cd01580. ``make signoff`` ran from a clean checkout
+of it and gave SIGNOFF PASS (row ``pass5-signoff`` of ``runs/runs.csv``,
+record *Fifth pass: buffer chains off the read nets, one tie cell a gate*
+in runs/). The release holds the RTL, testbench, constraints and sign-off
+configuration of release 1.0, a flow whose clock tree and ECO stages have
+changed, the hand-off views that ``make handoff`` writes from the final
+database, and the documents below. The commits that recorded the run
+(7ec535e, 1b74553) change only documents, run records and the text of the
+clock report's row in signoff/pending.
+
+The block is signed off. Sign-off passed 30 groups, with none failed or
+open. Setup is met by 0.082 ns at ss in g2 and hold by 0.003 ns in shift
+at ff, and the DRC and LVS are clean. ``make signoff`` as a whole still
+exits with an error, because the project's clock report misses the
+specification's limits on clock insertion delay and skew (see Open items).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL, one module per file, top ``lokrum_dlc``
+     - ``rtl/``, frozen at 15e9afc with the changes 90093a1 and 8ea418c,
+       as in release 1.0
+   * - Testbench and reference model, eleven runs
+     - ``tb/``
+   * - Constraints of g2, g1 and shift
+     - ``constraints/``
+   * - Flow, synthesis to GDS, and the ECO
+     - ``flow/`` at cd01580, ``make gds``
+   * - Hand-off views
+     - ``make handoff``, written to ``build/flow/handoff/``
+   * - PHY, DSP and fabric black-box view with the north pin order
+     - ``integration/north_edge.v``
+   * - Specification, interface, integration notes, review findings
+     - *lokrum_dlc specification*, *lokrum_dlc interface*, *lokrum_dlc
+       integration*, *lokrum_dlc design review*
+   * - Run records
+     - ``runs/``
+
+The hand-off views of the release are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Files
+   * - GDS
+     - ``lokrum_dlc.gds``
+   * - Abstract LEF
+     - ``lokrum_dlc.lef``
+   * - Netlist
+     - ``lokrum_dlc.v``
+   * - SPEF
+     - ``lokrum_dlc_ss_100C_1v60.spef``, ``lokrum_dlc_tt_025C_1v80.spef``,
+       ``lokrum_dlc_ff_n40C_1v95.spef``
+   * - Liberty
+     - ``lokrum_dlc_CORNER_MODE.lib`` for the three corners and g2, g1 and
+       shift, nine files
+   * - SDC
+     - ``lokrum_dlc_g2.sdc``, ``lokrum_dlc_g1.sdc``, ``lokrum_dlc_shift.sdc``
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+Each change below answers a miss of the release 1.0 run or of the fourth
+pass, whose ``make signoff`` ran from a clean checkout of 447f0f9 (record
+*Fourth pass: far clock sinks, repair on legalized cells, straight read
+nets* in runs/). Release 1.1's layout keeps release 1.0's synthesis,
+placement and scan chains. Its clock trees and routing are the fourth
+pass's, and its ECO, fill and GDS the fifth pass's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Change
+     - Miss that it fixes
+     - Commits
+   * - A register that the clock tree stage moves onto a leaf whose buffer
+       stands over 100 um away gets a clkbuf_4 of its own beside it, driven
+       from the net above that leaf. Wires are estimated again before each
+       such buffer.
+     - Release 1.0's clock slew of 325.5 ps at tt at a lockup latch on a
+       far leaf, and its clk_rx port skew of 0.512 ns from a port register
+       on such a leaf.
+     - 817b715, e766999
+   * - In each ECO round, design repair runs again on placement estimates
+       of the legalized cells until a pass changes nothing.
+     - Repair on extracted wires sees its own new nets without wires. It
+       left wire18553, a clkbuf_1 at the response FIFO's halo edge 800 um
+       from its load, with 2.75 ns of slew at the load and 149 fF.
+     - 70feaa2
+   * - Before the ECO rounds, a read-net step routes the read nets at the
+       SRAMs' top edges straight, up on met4 and across on met3, with a
+       buf_4 over any pin whose nearest load is over 80 um away. Antenna
+       diodes count as loads for the guides.
+     - The global router sends the lower macro row's read nets past the
+       macro's end (RX lane 0 dout1 at 87.9 fF against 27.6 fF).
+     - 8d79c4d, 0e0c8d5
+   * - The read-net step removes the buffer chains that the repair at
+       global routing strung along those nets, 661 buffers on 64 outputs,
+       with their antenna diodes. The removed diode names go to the
+       highest-numbered diodes.
+     - The fourth pass's setup miss of -0.119 ns at u_rx0_fifo
+       read_data[20], behind 16 buffers and delay buffers. Without the
+       renaming, the antenna repair crashed on a diode name in use.
+     - ef5bb44, c84c683
+   * - A conb_1 whose gates lie over 100 um apart gives way to one conb_1
+       beside each gate.
+     - The fourth pass's slew of 1.072 ns at ss on tie net _04_, one tie
+       cell driving three gates and 57 antenna diodes.
+     - ef5bb44
+   * - The ECO's design repair keeps a 20% slew margin, as the repair at
+       global routing does (was 10%).
+     - place15275/A at 1.0006 ns at sign-off's maximum RC, within the old
+       margin at nominal RC.
+     - ef5bb44
+   * - The 41 scan clock nets from the port to the clock muxes and the 40
+       cells that drive them are dont_touch during the ECO rounds.
+     - scan_clk is a virtual clock in the flow's constraints, so repair
+       took its nets as data and put a buf_4 on the net into clk_rx's
+       delay chain. Hold in shift at ff then read -0.20 ns.
+     - 0d955c6
+
+CI runs the function checks on 6 threads beside the flow on 8 (70feaa2).
+The setup and slew rows left signoff/pending before the run, on the
+project's own extraction of the final ECO database. The clock report's row
+is the only one left.
+
+Sign-off
+~~~~~~~~
+
+``signoff run`` ran every group in g2, g1 and shift, at ss, tt and ff with
+extracted parasitics (summary lines in ``runs/signoff_pass5.txt``). Its
+figures were recorded from the same layout just before the run (row
+``pass5-record``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Group
+     - Result
+     - Figure
+   * - lock, design, size, structure, equiv, rtl, gatesim, goals, bench,
+       coverage, mutants, crossings, placement, macros, grid, routing,
+       antenna, power, ir, corners, parasitics, sdc, constrained,
+       exceptions
+     - pass
+     - 42,275 synthesized cells, cell area 656,093 um2, wire length
+       3.892 m, 81.6 mW at tt
+   * - slack
+     - pass, 78 of 78
+     - setup +0.082 ns at ss in g2 (u_tx_lane/buffer_word[0][4]/DE,
+       clk_link), hold +0.003 ns in shift at ff
+       (u_ahb_regs/g_counter[8].u_sync/stage[8]/D)
+   * - electrical
+     - pass, 28 of 28
+     - no slew or capacitance pin over
+   * - clocks
+     - pass, 33 of 33
+     - clock slew and port skew met in every mode
+   * - drc, lvs
+     - pass, 3 of 3 and 11 of 11
+     - clean
+   * - record
+     - pass, 19 of 19
+     -
+   * - frozen, rebuilt, levels, faults
+     - not applicable
+     -
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Criterion
+     - Result
+     - Run
+   * - 1. Sign-off in g2, g1 and shift on one layout
+     - met, SIGNOFF PASS with 30 groups passed
+     - ``signoff run`` in ``make signoff``
+   * - 2. Netlist rate switch, no clk_link phase under 8.0 ns
+     - met, 8.011 ns at ss and ff, 8.008 ns at tt
+     - ``make rate-switch`` with the hand-off SPEF of each corner
+   * - 3. Trigger-latency bound at both rates with a payload in flight
+     - met, at most 3 clk_link cycles against 5 on the RTL, and the bound
+       holds on the final netlist
+     - ``test=workload``, sign-off bench and gatesim
+   * - 4. Views handed to the top-level owner
+     - written from the final database and each read back, 15 of 15
+     - ``make handoff``, ``make views-readback``
+
+The project's other checks in the same run passed: ``make scan-sim``
+(11,385 flops on eight chains, 0 mismatches), ``make reset-sim`` and
+``make outline-report`` (46.00% at floorplan, 51.6% with macros routed).
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Item
+     - Figure
+     - Cause
+   * - Clock insertion delay and skew (``make clock-report``, the one
+       pending row)
+     - insertion of 5.255 ns on clk_core and 3.571 ns on hclk against
+       3.5 ns, skew of 1.069 ns on clk_core and 0.753 ns on clk_rx against
+       0.6 ns
+     - The carrier stores' gated trees and the FIFO registers at the
+       western macros set the latency. Three ways of building the trees
+       did no better (*Clock tree attempts* in runs/). The trees are being
+       rebuilt toward these limits for release 1.2. clk_link, hclk's skew
+       and clk_rx's insertion (3.894 ns) meet.
+   * - Timing margin
+     - hold +0.003 ns in shift at ff, setup +0.082 ns at ss in g2
+     - Both are met with little margin. The worst hold endpoint is a
+       u_ahb_regs counter synchronizer behind a crossing from
+       g_unpack[1], and the worst setup endpoint is the enable of
+       u_tx_lane/buffer_word[0][4].
+   * - RX lane read nets
+     - met only after the ECO's read-net step
+     - The global router gives the gcell row over a lower macro's top
+       0.8 um no vertical capacity, so the stages before the ECO still see
+       the detour and its repair buffers.
+   * - Scan clock nets
+     - held from repair in the ECO only
+     - The flow's constraints treat them as data, and the stages before
+       the ECO repair them as such.
+   * - North pin spacing
+     - 4.6 and 5.06 um from 13 to 2,478 um instead of 5.9 um over the core
+       width
+     - Integer division in the placement stage. The order is right.
+   * - Cell count
+     - 42,275 against the planned 36,000
+     - Four carriers is the lowest count in the accepted range with the
+       synthesis settings that meet timing.
+   * - Surviving mutant
+     - 1
+     - Bit 8 of the RX unpacker's count of frames waiting, which never
+       exceeds the FIFO's 20 frames.
+   * - Falling-edge link enables in the chains
+     - two pairs
+     - Each loads the flop before it, so ATPG must treat each pair as one
+       scan cell.
+   * - ``clock_sinks`` in ``flow/common.tcl``
+     - counts delay cells as sequential
+     - It serves the clock pin placement, before any delay cell exists,
+       and the clock balancing, where it has not mattered yet.
+   * - Trigger latency around the automatic handover
+     - no bound
+     - The specification gives none after phy_rst_n with CTRL.RATE at 1,
+       or after hresetn at G2, and the bench checks none there.
+   * - scan_en between shift and capture
+     - not timed
+     - No sign-off mode covers it, and only the flow bounds it.
+   * - clk_link phase at the registers
+     - a median of 69 ps shorter than at the mux output at ss, estimate
+     - The rate-switch test measures at the mux output, as review finding
+       R6 asks. The figure is a stage-delay estimate on the first layout.
+
+Not run
+~~~~~~~
+
+Scan ATPG was not run, and no gate simulation with cell delays was run
+beyond the rate-switch cone. The DRC deck's density rules were not checked.
+The SRAM macros have a typical Liberty view only, so their timing, power and
+IR drop are estimates.
+
+The release run did not run the layout stages up to the ECO again. Each
+stage runs again only when the content of its inputs changes, and the
+flow at cd01580 is that of the fifth pass's ECO run (row ``pass5-eco``, a
+clean checkout of 0d955c6), so the run took that database. Its stages
+before the ECO come from the fourth pass and release 1.0 as stated under
+Changes since 1.0. The hand-off views had been written beside the record
+run. After the run only the text of the clock report's pending row
+changed, and sign-off does not judge that row.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 9762c46, the commit on which ``make signoff`` ran
 once from a clean checkout (row ``release-1.0`` of ``runs/runs.csv``, record *Release 1.0: the sign-off run from a clean checkout* in runs/). It
@@ -18,7 +314,7 @@ that had nothing left under them, and the record group on the first pass's
 recorded figures.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +364,7 @@ The hand-off views of the release are:
      - ``lokrum_dlc_g2.sdc``, ``lokrum_dlc_g1.sdc``, ``lokrum_dlc_shift.sdc``
 
 Exit criteria
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +388,7 @@ Exit criteria
      - ``make handoff``, ``make views-readback``
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +422,7 @@ Sign-off
      - compared with the first pass's figures, recorded again after the run
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +455,7 @@ Open items
      - integer division in the placement stage; the order is right
 
 Not run
--------
+~~~~~~~
 
 Scan ATPG was not run, and no gate simulation with cell delays was run
 beyond the rate-switch cone. The DRC deck's density rules were not checked.
