@@ -248,15 +248,20 @@ Open items
    * - North pin spacing
      - 4.6 and 5.06 um from 13 to 2,478 um instead of 5.9 um over the core
        width
-     - Integer division in the placement stage. The order is right.
+     - Integer division in the placement stage (``flow/pins.tcl``). The
+       order is right, and the east 470 um of the edge are free. The fix
+       changes the placement, so it waits for the next layout.
    * - Cell count
      - 42,275 against the planned 36,000
      - Four carriers is the lowest count in the accepted range with the
        synthesis settings that meet timing.
    * - Surviving mutant
      - 1
-     - Bit 8 of the RX unpacker's count of frames waiting, which never
-       exceeds the FIFO's 20 frames.
+     - Bit 8 of the RX unpacker's count of whole frames waiting in the
+       lane FIFO. The count never exceeds the FIFO's 20 frames, so no
+       input can tell the mutant apart. The ``rx_wrap`` run carries 300
+       frames of one carrier on each lane past the sequence wrap and
+       passes with the mutant in.
    * - Falling-edge link enables in the chains
      - two pairs
      - Each loads the flop before it, so ATPG must treat each pair as one

@@ -239,4 +239,6 @@ The clock report's misses stay open under the three-attempt rule
 (runs/clock_tree_attempts.rst). The record run took 18 minutes.
 ``make signoff`` took 58 minutes after the ECO: sign-off 46 (DRC the
 longest part), the hand-off views, which had been written beside the
-record run, and the own checks 12.
+record run, and the own checks 12. CI took 20 minutes on cd01580 in a
+clean clone, with the own checks of ``make signoff`` running beside it, and
+synthesis and placement took most of that time.
