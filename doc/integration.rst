@@ -9,17 +9,16 @@ six SRAM macros inside, timed at ss, 1.60 V, 100 C in the modes g2, g1 and
 shift. What is seen at its ports is specified in *lokrum_dlc interface*, and
 how it works in *lokrum_dlc specification*.
 
-Figures are given with their run. The hand-off views that ``make
-handoff`` writes now come from the fifth closure pass (commit cd01580,
-*Fifth pass: buffer chains off the read nets, one tie cell a gate* in
-runs/), whose layout passes sign-off, and the figures that name it come
-from there. The other
-clock, timing and hand-off figures come from release 1.0 (*Release 1.0:
-the sign-off run from a clean checkout* in runs/), which took the RTL of commit 8ea418c with
-NUM_CARRIERS = 4 to GDS. Its sign-off run counted 42,275 synthesized cells.
-Some placement figures still come from the first full pass (*The routed
-layout* in runs/), as named. signoff/pending lists what is still open
-(the specification's clock tree limits, which sign-off does not judge).
+Figures are given with their run. The clock, timing and hand-off figures
+come from release 1.1 (commit cd01580), whose ``make signoff`` from a
+clean checkout passed sign-off (row ``pass5-signoff``, *Fifth pass: buffer
+chains off the read nets, one tie cell a gate* in runs/). Release 1.1
+takes the RTL of commit 8ea418c with NUM_CARRIERS = 4 to GDS, its sign-off
+run counted 42,275 synthesized cells, and ``make handoff`` writes the views
+of its layout. Some placement figures still come from the first full pass
+(*The routed layout* in runs/), as named. signoff/pending lists what is
+still open (the specification's clock tree limits, which sign-off does not
+judge).
 
 
 Outline and pins
@@ -156,20 +155,18 @@ link. The G2 half period is only 13 ps above the 8.0 ns that the rate-switch
 test asks of each clk_link phase. In the first full pass the netlist
 rate-switch simulation measured a shortest G2 low phase of 7.58 ns at ss at
 the mux output (review finding R6). The path is now four matched NAND
-stages, which gave a shortest phase of 8.010 ns at ss and tt and 8.009 ns
-at ff on release 1.0, and 8.011 ns at ss and ff and 8.008 ns at tt on the
-fourth and fifth passes, in a simulation of the mux cone with the extracted
-delays of the hand-off SPEF. The edges at the pins count too. A transition at
-clk_g1 and clk_g2 under 0.075 ns keeps their share under 10 ps, while
-0.15 ns costs 9 to 23 ps across the corners, and the duty cycle of clk_g2 at
+stages, which gave a shortest phase of 8.011 ns at ss and ff and 8.008 ns
+at tt on release 1.1, in a simulation of the mux cone with the extracted
+delays of the hand-off SPEF. The edges at the pins count too. In a cone
+simulation with routed wire loads, made before release 1.0, a transition at
+clk_g1 and clk_g2 under 0.075 ns kept their share under 10 ps, while
+0.15 ns cost 9 to 23 ps across the corners. The duty cycle of clk_g2 at
 the pin adds directly.
 
-The clock trees of the fifth pass (commit cd01580) gave the following in
-``make clock-report`` on extracted wires at ss, with the minimum under the
-early derate and the maximum under the late one (release 1.0: clk_core
-5.48 ns and 1.22 ns, hclk 3.58 ns and 0.37 ns, clk_link 3.36 ns and
-0.44 ns, clk_rx 4.07 ns and 0.91 ns; fourth pass: clk_core 5.42 ns and
-1.23 ns).
+The clock trees of release 1.1 gave the following in the release run's
+``make clock-report``, on extracted wires at ss, with the minimum under the
+early derate and the maximum under the late one. clk_core misses both
+limits, hclk its insertion and clk_rx its skew. These misses stay open.
 
 =========  ======================  ==========  ========================
 Clock      Insertion (ns)          Skew (ns)   Limits (ns)
@@ -388,14 +385,10 @@ In shift the tester drives scan_in, scan_en and the functional inputs from
 the functional outputs 16 ns before the next one. The reset pins have no
 budget.
 
-On release 1.0 every port budget is met at ss in every mode. One clk_rx
-port register, u_rx0_lane/in_data[15], stands 0.512 ns from the mean
-arrival of the clk_rx port registers in g2 against the 0.5 ns that
-sign-off allows, so the top level sees that much more spread on the RX
-lane inputs than the block's budget assumes. On the fourth and fifth
-passes' layouts (the fifth, commit cd01580, is the one whose views ``make
-handoff`` now writes) every port register of every clock stands within
-sign-off's spread in every mode (sign-off clocks, 33 of 33 items).
+On release 1.1 every port budget is met at ss in every mode (sign-off
+slack, 78 of 78 items), and every port register of every clock stands
+within sign-off's spread of its clock's mean arrival in every mode
+(sign-off clocks, 33 of 33 items).
 
 
 Power
@@ -424,8 +417,8 @@ from these feed points with the supply held ideal there. The drop of the
 chip's ring and grid up to the feed points adds to it and must fit in what
 remains of the chip budget. The specification takes 4.0 mW for each of the
 six SRAM macros, 24 mW in all, and the sign-off power and IR checks use that
-figure for them. Power and drop are therefore estimates. In the first full
-pass the IR check passed within 3% at 82.2 mW in g2, with activity from the
+figure for them. Power and drop are therefore estimates. On release 1.1
+the IR check passed within 3% at 81.6 mW in g2, with activity from the
 workload run of the testbench, which runs clk_rx at the G1 period.
 
 
@@ -446,8 +439,9 @@ lengths, with the roots following one another from the smallest. Where a
 chain passes from one root to the next behind a rising-edge flop, a lockup
 latch (sky130_fd_sc_hd__dlxtn_1, named scan_lockup with the chain and a
 running count) on the earlier flop's clock holds the bit through the high
-phase. Release 1.0 has 11,385 scan flops and three lockup latches
-(``make scan-sim`` on its final netlist).
+phase. Release 1.1 has 11,385 scan flops (``make scan-sim`` on its final
+netlist) and three lockup latches. Its chains were stitched in the release
+1.0 run, and the later passes kept them.
 
 =======  ===========  ====================================  ==================
 Chain    Flops        Roots in chain order                  Lockup latch
@@ -465,7 +459,7 @@ It takes that flop's new bit at the falling edge, half a shift cycle later,
 and passes it on at the next rising edge. It therefore loads the value of
 the flop before it and adds no shift cycle, and ATPG must treat each pair
 as one scan cell. The change of root behind each of them needs no lockup
-latch. On release 1.0 both pairs are in chain 0, which shifts in
+latch. On release 1.1 both pairs are in chain 0, which shifts in
 two cycles fewer than its flop count. ``make scan-sim`` traces the chains
 in the final netlist, prints the depth of each in shift cycles and shifts a
 pattern through all of them.
