@@ -78,16 +78,11 @@ First review
        is built from matched inverting pairs. The rate-switch test runs on the
        routed netlist with extracted delays at ss, tt and ff.
      - ``make rate-switch``, which switches the netlist G1 to G2 to G1 with
-       SDF at ss, tt and ff. On the first routed layout it failed, with a
-       shortest G2 low phase of 7.58 ns at ss, 7.74 ns at tt and 7.84 ns at
-       ff, because the mux2i and the clkinv_8 that drove the clk_link trunk
-       both put their slow edge on the falling edge of clk_link. The path
-       is now four matched nand2_4 stages behind clkbuf_8 port buffers. On
-       the second routed layout, with the hand-off SPEF at each corner, the
-       shortest phase is 8.012 ns at ss and 8.011 ns at tt and ff, and on
-       release 1.0 it is 8.010 ns at ss and tt and 8.009 ns at ff; on the
-       fourth pass (commit 447f0f9) and the fifth (commit cd01580) 8.011 ns
-       at ss and ff and 8.008 ns at tt. The test passes. Closed.
+       SDF at ss, tt and ff. It failed on the first routed layout, because
+       the mux2i and the clkinv_8 that drove the clk_link trunk both put
+       their slow edge on the falling edge of clk_link. With four matched
+       nand2_4 stages behind clkbuf_8 port buffers it passes on release 1.1
+       (8.008 ns at tt). Closed.
    * - R7
      - The AHB select reached the mux synchronizers directly, so the PHY
        sampled a frozen word several times during the switch.
@@ -124,12 +119,7 @@ First review
        clock on the mux output from each mode's reference clock, and the
        other reference clock is stopped at its gate input.
      - Sign-off's slack check, whose gating items cover both mux gates in
-       g1 and g2, in the sign-off run of release 1.0 (README, section
-       Sign-off), where slack passes in every mode. On the fourth pass's
-       layout (commit 447f0f9) the gating items pass again in g1 and g2;
-       the slack group is open there on one RX read register's setup. On
-       the fifth pass's layout (commit cd01580) the whole slack group
-       passes (78 of 78 items) and sign-off gives SIGNOFF PASS. Closed.
+       g1 and g2. It passes on release 1.1 (78 of 78 items). Closed.
    * - R11
      - Clock insertion budgets were tight against the floorplan (clk_link,
        hclk to a far macro, clk_rx around the rows).
@@ -138,26 +128,12 @@ First review
        macros at the east ends, clock pins near their sinks, clk_rx trunk in
        a macro gap, an insertion-delay table in the specification.
      - Trial clock tree on the placed floorplan, then ``make clock-report``
-       on the routed layout, latency and skew per clock at ss against 3.5,
-       4.0 and 0.6 ns. clk_link meets both limits. clk_core (5.24 ns,
-       skew 0.95 ns), hclk (3.92 ns) and clk_rx (4.48 ns, skew 1.18 ns)
-       miss. Three ways of building the trees (the stock balancer off, a
-       custom trunk with taps, the balancer's delay cells removed) did no
-       better (*Clock tree attempts* in runs/). On the second layout
-       clk_link (3.36 ns, skew 0.48 ns) and clk_rx's insertion (3.90 ns)
-       meet, while clk_core (5.15 ns, skew 1.12 ns), hclk (3.60 ns, skew
-       0.74 ns) and clk_rx's skew (0.95 ns) miss. On release 1.0 clk_link
-       (3.36 ns, skew 0.44 ns) and hclk's skew (0.37 ns) meet, while
-       clk_core (5.48 ns, skew 1.22 ns), hclk (3.58 ns) and clk_rx
-       (4.07 ns, skew 0.91 ns) miss. On the fourth pass (commit 447f0f9)
-       clk_link (3.37 ns, skew 0.46 ns), hclk's skew (0.39 ns) and clk_rx's
-       insertion (3.89 ns) meet, while clk_core (5.42 ns, skew 1.23 ns),
-       hclk (3.57 ns) and clk_rx's skew (0.76 ns) miss. On the fifth pass
-       (commit cd01580) clk_link (3.36 ns, skew 0.46 ns), hclk's skew and
-       clk_rx's insertion (3.89 ns) still meet, while clk_core (5.26 ns,
-       skew 1.07 ns), hclk (3.57 ns) and clk_rx's skew (0.75 ns) miss.
-       This stays open. The carrier stores' gated trees and the FIFO
-       registers at the western macros set the latency.
+       on each routed layout, insertion and skew per clock at ss against
+       3.5, 4.0 and 0.6 ns, with each layout's figures in its run record.
+       On release 1.1 clk_link meets both limits, hclk its skew and clk_rx
+       its insertion, while clk_core, hclk's insertion and clk_rx's skew
+       miss. Three ways of building the trees did no better (*Clock tree
+       attempts* in runs/). Open.
 
 Not adopted
 ~~~~~~~~~~~
