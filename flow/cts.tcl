@@ -21,19 +21,8 @@ foreach inst [$block getInsts] {
 }
 
 # Root drivers
-# The test muxes' output inverters and the clock gates come from the RTL at
-# their smallest sizes. Each now drives a tree's root buffer, and at those
-# sizes they added about 0.6 ns to every insertion delay. The link mux's
-# NAND stages keep their RTL size, which their duty-cycle balance rests on.
-set test_muxes {u_clk_core_mux u_hclk_mux u_clk_g1_mux u_clk_g2_mux u_clk_rx_mux}
-set root_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
-foreach mux $test_muxes {
-    [$block findInst $mux/u_inv] swapMaster $root_inverter
-}
-set gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-foreach inst [$block getInsts] {
-    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} { $inst swapMaster $gate }
-}
+source flow/clock_tree.tcl
+size_root_drivers
 
 # Trees
 # Non-default rules on the trees broke timing repair and global routing of

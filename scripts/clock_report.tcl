@@ -51,25 +51,7 @@ set roots [list \
     clk_g1 u_clk_g1_mux/u_inv clk_g1 \
     clk_g2 u_clk_g2_mux/u_inv clk_g2]
 
-# Clock latency of one transition at a pin, latest (max) or earliest (min),
-# counted from the edge of the named clock at its source pin. A generated
-# clock's path holds its source latency, so clk_link counts from the
-# reference pin. Data arrivals on gate enables are left out.
-proc latency {name transition side clock} {
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set found ""
-    set paths [$vertex path_iterator $transition $side]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> source mark]} continue
-        if {$source ne $clock} continue
-        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $source] time $edge]}]]
-        if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} { set found $time }
-    }
-    $paths finish
-    return $found
-}
+source flow/clock_latency.tcl
 
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

@@ -1,0 +1,67 @@
+# Trial of the designed clock distribution on a copy of the stitched
+# database, with wires estimated from placement. make tree-trial reports
+# it with the clock report of each mode.
+set corners slow
+source flow/common.tcl
+source flow/clock_latency.tcl
+read_db $flow_dir/stitched.odb
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+source flow/clock_tree.tcl
+size_root_drivers
+
+set core [$block getCoreArea]
+set clock_core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / $clock_tree_dbu}}]
+set clock_keepouts [macro_keepouts 10]
+
+# Levels, from the specification's section on clock trees
+set settings {
+    leaf_count 28 leaf_load 110
+    gate_count 12 gate_load 45
+    branch_count 0 branch_load 0
+    tap_count 24 tap_load 400
+    trunk_count 8 trunk_load 500
+    root_count 4 spacing 1000
+}
+
+# clk_link root
+# The link mux's output NAND stands beside its functional NAND and drives
+# one clkbuf_16 beside it, which drives the tree (review finding R6).
+set func_nand [$block findInst u_link_clock/u_test_mux/u_func_nand]
+set out_nand [$block findInst u_link_clock/u_test_mux/u_out_nand]
+set box [$func_nand getBBox]
+$out_nand setLocation [$box xMax] [$box yMin]
+set box [$out_nand getBBox]
+set link_net [[$out_nand findITerm Y] getNet]
+set root_buffer [new_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_link_root_buffer \
+    [expr {[$box xMax] / $clock_tree_dbu}] [expr {[$box yMin] / $clock_tree_dbu}]]
+set link_root [new_clock_net clk_link_root_net]
+foreach iterm [$link_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $link_root
+    }
+}
+[$root_buffer findITerm A] connect $link_net
+[$root_buffer findITerm X] connect $link_root
+
+set roots [list clk_link $link_root]
+foreach clock {clk_core hclk clk_rx clk_g1 clk_g2} {
+    lappend roots $clock [[[$block findInst u_${clock}_mux/u_inv] findITerm Y] getNet]
+}
+foreach {clock net} $roots {
+    build_clock_tree $net $clock $settings
+}
+
+# Skew
+# The taps are balanced in g2, where clk_link runs at its shorter period.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc constraints/g2.sdc
+foreach clock {clk_core hclk clk_rx clk_link} {
+    balance_taps $clock $clock 0.25
+    estimate_parasitics -placement
+}
+
+global_connect
+write_db $flow_dir/tree_trial/tree.odb
