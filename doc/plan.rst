@@ -1543,50 +1543,169 @@ count comes nearest 36,000. The longest path is the row select, which fans
 out to about 640 multiplexer inputs in each assembler and to every assembler
 at the top.
 
-Clock insertion delay
-~~~~~~~~~~~~~~~~~~~~~
+Clock trees
+~~~~~~~~~~~
 
-We estimate a clock's insertion delay at ss, with the 5% late derate, from
-the stage delays that the trial clock trees measured (*Trial clock trees* in
-runs/). The pin, its port buffer and the root test mux take 0.60 ns, or
-0.82 ns through the link mux. A clkbuf_16 trunk to the middle of the sinks
-takes 0.28 ns plus 0.20 ns per mm. Each tree level takes about 0.42 ns and
-the leaf 0.55 ns. The builder puts about 30 sinks on a leaf, which sets the
-number of levels, and it adds balancing buffers where a gated branch is
-slower than the free tree.
+The limits are 3.5 ns of insertion delay on clk_core and hclk, 4.0 ns on
+clk_link (from the clk_g1 or clk_g2 pin, through the link mux) and clk_rx,
+and 0.6 ns of skew in each domain, all at ss. We budget each domain at ss
+with the 5% late derate and keep 0.3 ns for extraction, since the first
+layout's extracted clk_core came out 0.44 ns over its trial estimate. A
+domain's estimate must therefore stay under 3.5 / 1.05 - 0.3 = 3.03 ns on
+clk_core and hclk, and 3.51 ns on clk_link and clk_rx.
 
-=========  ======  ==========  ======  ==============  ==========  ======
-Clock      Sinks   Trunk (mm)  Levels  Estimate (ns)   Trial (ns)  Limit
-=========  ======  ==========  ======  ==============  ==========  ======
-clk_core   8,261   0.8         5       3.69            4.80        3.5
-hclk       1,648   1.0         4       3.31            3.66        3.5
-clk_link   643     1.25        3       3.16            3.50        4.0
-clk_rx     767     1.6         4       3.44            4.16        4.0
-clk_g2     31      0.8         1       1.73            1.78
-=========  ======  ==========  ======  ==============  ==========  ======
+Distribution
+^^^^^^^^^^^^
 
-clk_g2's 31 sinks hang from the root without a trunk buffer, so its
-estimate leaves out the 0.28 ns. The estimates leave out balancing, which
-cost clk_core 1.03 ns and hclk 0.37 ns in the trial. The routed layout of
-the first full pass (``make clock-report``, extracted wires at ss) gives
-the following, with the minimum under the early derate and the maximum
-under the late one.
+Every domain has the same levels, which ``flow/clock_tree.tcl`` builds from
+the placed sinks.
 
-=========  ===================  ==========  ======================
-Clock      Insertion (ns)       Skew (ns)   Limits met
-=========  ===================  ==========  ======================
-clk_core   3.71 to 5.24         0.95        neither
-hclk       2.98 to 3.92         0.43        skew
-clk_link   2.92 to 3.96 (G2)    0.52        both
-clk_rx     2.81 to 4.48         1.18        neither
-=========  ===================  ==========  ======================
+==============  ===================  ==============================================
+Level           Cell                 Group
+==============  ===================  ==============================================
+leaf            clkbuf_16            up to 28 registers and 110 fF
+gated leaf      sdlclkp_4 (a clone)  up to 12 registers of one gate and 45 fF
+SRAM leaf       clkbuf_8             one SRAM clock pin, at the pin
+tap             clkbuf_16            up to 24 leaves and 400 fF
+trunk           clkbuf_16            up to 8 taps and 500 fF, at the group's corner
+                                     nearest the root
+repeater        clkbuf_16            one every 1 mm on a longer trunk or tap edge
+root            clkinv_8             up to 4 trunk buffers
+==============  ===================  ==============================================
 
-Keeping the carrier assemblers in the eastern column did not bring clk_core
-under 3.5 ns. Its latest sinks are the write clocks of the TX FIFO macros
-at the west end of the upper row, 2 mm from the pin, and the tree over
-8,261 sinks puts seven buffers in front of them. clk_core and hclk would
-need a trunk of their own to the macro rows, and clk_rx its trunk down a
-macro gap. The figures rest on the SRAMs' typical view and are estimates.
+The leaf loads come from the clock-pin slew limit of 150 ps at tt. A
+clkbuf_16 reaches it at about 130 fF and an sdlclkp_4 at about 48 fF. Each
+clock gate with more registers than a gated leaf holds is cloned, one copy
+for each group of its registers, with the same enable, test enable and
+clock. The gated registers then stand at the same depth as the free ones,
+behind a gate whose delay is within 0.1 ns of a free leaf's, and nothing
+has to be delayed to match a gated branch. The groups at each level are
+found by halving the level's points across their longer side until every
+group fits. A trunk buffer stands at the corner of its group nearest the
+root, so that no path runs back towards the root. clk_link's root is a
+clkbuf_16 beside the link mux's output NAND, which keeps that NAND's load
+to one input (review finding R6).
+
+Stage delays
+^^^^^^^^^^^^
+
+The delays below are from the ss Liberty with a 0.3 ns input slew and the
+load lumped. Clock wires are estimated on met3 at 0.215 fF/um, so 1 mm of
+trunk is 215 fF.
+
+=================  =========  ============  ==========
+Stage              Cell       Load          Delay (ns)
+=================  =========  ============  ==========
+port buffer        clkbuf_4   test mux      0.22
+test mux (fall)    mux2i_2    clkinv_8      0.23
+root               clkinv_8   230 fF        0.45
+repeater           clkbuf_16  1 mm, 230 fF  0.56
+trunk              clkbuf_16  500 fF        0.83
+tap                clkbuf_16  400 fF        0.73
+leaf               clkbuf_16  110 fF        0.43
+gated leaf         sdlclkp_4  45 fF         0.52
+SRAM leaf          clkbuf_8   20 fF         0.34
+=================  =========  ============  ==========
+
+A trunk, tap and leaf together reach about 0.8 mm from where the trunk
+buffer stands, and the root's own wire about 1 mm more. A sink farther than
+1.8 mm from its pin therefore needs a repeater. clk_link's path from the
+clk_g2 pin to the input of its root buffer (port buffer and the link mux's
+NAND pairs) takes 0.68 ns in the trial below, and its root buffer driving
+1 mm another 0.56 ns.
+
+Budget
+^^^^^^
+
+The farthest sink is measured from the pin on the placed database of the
+release 1.1 flow (``make sink-map``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Farthest (mm)
+     - Root (ns)
+     - Repeater (ns)
+     - Trunk (ns)
+     - Tap (ns)
+     - Leaf (ns)
+     - Estimate (ns)
+     - Derated (ns)
+     - Bound (ns)
+   * - clk_core
+     - 8,261
+     - 2.76
+     - 0.90
+     - 0.56
+     - 0.83
+     - 0.73
+     - 0.52
+     - 3.54
+     - 3.72
+     - 3.03
+   * - hclk
+     - 1,689
+     - 1.78
+     - 0.90
+     - 0
+     - 0.83
+     - 0.73
+     - 0.52
+     - 2.98
+     - 3.13
+     - 3.03
+   * - clk_link
+     - 644
+     - 2.67
+     - 1.24
+     - 0.56
+     - 0.83
+     - 0.73
+     - 0.43
+     - 3.79
+     - 3.98
+     - 3.51
+   * - clk_rx
+     - 768
+     - 2.94
+     - 0.90
+     - 0.56
+     - 0.83
+     - 0.73
+     - 0.43
+     - 3.45
+     - 3.62
+     - 3.51
+
+The bound is the limit less the derate and the 0.3 ns margin. hclk and
+clk_rx stay under their bounds by 0.05 and 0.06 ns. clk_link meets its
+limit but not the margin, 0.28 ns over its bound, and clk_core misses its
+limit itself, derated at 3.72 ns. Without their repeater both would meet
+their bounds, which needs their sinks within 1.8 mm of the pin. On this
+floorplan clk_core's sinks are up to 2.76 mm away and span 2.9 x 1.46 mm:
+the read registers of the RX lane FIFOs at the west end of the lower row's
+top edge, carrier 2's stores spread over the north band and down into the
+macro channel, and the eastern column's south corner, 2.4 mm from the pin.
+clk_link's farthest sinks are the event counters of the TX lane, placed
+beside the register file at the east end.
+
+The trial of this distribution on the placed database gave estimates within
+0.16 ns of the derated budget (*Designed clock distribution* in runs/).
+
+Skew
+^^^^
+
+Gated and free registers stand at the same depth, and their leaves differ
+by about 0.1 ns. SRAM clock pins have a leaf of their own, about 0.1 ns
+earlier than the registers. Where the repeaters give one tap an earlier
+path than another, the early tap gets clkbuf_2 cells in front of it, one
+for each 0.25 ns that it leads the latest tap by, which brings the spread
+down without raising the latest arrival. The RX lane FIFOs' read
+registers keep the clkbuf_4 that delays their capture (section SRAM read
+margin), which adds about 0.35 ns to their arrival, so they count against
+both the insertion delay and the skew of clk_core.
 
 RTL freeze
 ----------

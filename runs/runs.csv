@@ -48,3 +48,9 @@ pass5-eco-b,RTL 8ea418c,ECO stage (flow c84c683): first round routed with 0 DRC;
 pass5-eco,RTL 8ea418c,read-net step (buffer chains removed and tie net split) and two ECO rounds with the scan clock nets kept from repair (flow 0d955c6); own extraction of the final database at nominal RC: setup +0.20 ns in g2 and hold +0.02 ns in shift at ff,0.20,0.00,0.02,0,0,n/a,closure_pass5.rst
 pass5-record,RTL 8ea418c,signoff run --only size placement routing power slack constrained exceptions --record on the fifth pass's layout (checkout of 0d955c6 whose signoff/pending still held the setup row: slack failed on that row alone),0.082,n/a,0.003,0,n/a,656093,closure_pass5.rst
 pass5-signoff,RTL 8ea418c,make signoff from a clean checkout of cd01580: SIGNOFF PASS with 30 groups passed; own checks pass except make clock-report (clk_core and hclk insertion and clk_core and clk_rx skew),0.082,n/a,0.003,0,0,656093,closure_pass5.rst
+cts-rebuild-1.1,RTL 8ea418c,clock trees of the release 1.1 flow rebuilt from synthesis; make clock-report on estimated wires in g2: clk_core 5.57/1.15 ns and clk_rx 4.34/0.92 ns (insertion/skew) missed,n/a,n/a,n/a,n/a,n/a,n/a,designed_clock_trees.rst
+tree-d0,RTL 8ea418c,designed clock distribution on the stitched database with trunk buffers at their groups' centroids; no repair; clk_core 5.21/1.30 ns,n/a,n/a,n/a,n/a,n/a,n/a,designed_clock_trees.rst
+tree-d1,RTL 8ea418c,as tree-d0 with trunk buffers at the group corner nearest the root; clk_core 4.26/1.13 ns,n/a,n/a,n/a,n/a,n/a,n/a,designed_clock_trees.rst
+tree-d2,RTL 8ea418c,leaf buffers under the gate clones and a branch level; clk_core 4.16/1.45 ns,n/a,n/a,n/a,n/a,n/a,n/a,designed_clock_trees.rst
+tree-d3,RTL 8ea418c,the specification's levels (taps of 24 and 400 fF; trunks of 8 and 500 fF); clk_core 3.83/1.17 ns,n/a,n/a,n/a,n/a,n/a,n/a,designed_clock_trees.rst
+tree-d3b,RTL 8ea418c,tree-d3 with the early taps delayed (make tree-trial); clk_core 3.80/0.55 and clk_link 3.99/0.64 ns missed; hclk 2.97/0.52 and clk_rx 3.74/0.43 ns met,n/a,n/a,n/a,n/a,n/a,n/a,designed_clock_trees.rst

@@ -1,0 +1,193 @@
+Designed clock distribution
+===========================
+
+Release 1.1 misses the clock-tree limits of the specification on clk_core
+(5.26 ns insertion, 1.07 ns skew), hclk (3.57 ns) and clk_rx (0.75 ns skew).
+*Clock tree attempts* named four causes: the carrier stores' 768 registers
+below one gate each, the builder's levels of fanout 2 to 4, the trunk's top
+wires of up to 1.0 pF, and clk_core's sinks spread over the whole die. We
+rebuilt the trees with our own distribution (``flow/clock_tree.tcl``), whose
+levels and loads the specification's section Clock trees derives from the
+kit's stage delays, and judged each version at the clock tree stage.
+
+Every run here starts from the stitched database of the release 1.1 flow,
+rebuilt from synthesis on this machine (8 threads, the same RTL and flow as
+cd01580). ``make tree-trial`` builds the trees on a copy and runs ``make
+clock-report``'s script in g2 and g1 at ss, with wires estimated from
+placement and the 5% late derate. No timing or hold repair runs, and the
+clock tree stage's own later steps (port register moves, the RX read
+registers' clkbuf_4) are not applied. Nothing was routed or extracted.
+
+Baseline
+--------
+
+The clock tree stage of the release 1.1 flow, on the same database, with
+its repair and later steps (``build/flow/cts.odb``), in g2:
+
+.. code-block:: text
+
+    clock     from       sinks  SRAM  ins. min  ins. max  limit    skew  limit result
+    clk_core  clk_core    8261     4     3.987     5.571    3.5   1.149    0.6 missed
+    hclk      hclk        1689     2     2.919     3.665    3.5   0.432    0.6 missed
+    clk_link  clk_g2       644     3     2.958     3.563    4.0   0.276    0.6 met
+    clk_rx    clk_rx       768     3     3.088     4.337    4.0   0.919    0.6 missed
+
+These are estimates on placed wires. Release 1.1's routed and extracted
+layout gave 5.26, 3.57, 3.36 and 3.89 ns.
+
+The sinks
+---------
+
+``make sink-map`` on the placed database gives, for each domain, the
+distance from its pin to its farthest sink and the spread of its sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Gates
+     - Sinks span x, y (um)
+     - Pin x (um)
+     - Farthest from the pin (um)
+   * - clk_core
+     - 8,261
+     - 8
+     - 72 to 2,932, 7 to 1,468
+     - 1,998
+     - 2,764
+   * - hclk
+     - 1,689
+     - 16
+     - 1,587 to 2,948, 137 to 1,468
+     - 2,478
+     - 1,779
+   * - clk_link
+     - 644
+     - 0
+     - 210 to 2,780, 507 to 1,465
+     - 588 (clk_g2)
+     - 2,670
+   * - clk_rx
+     - 768
+     - 0
+     - 72 to 2,948, 12 to 1,468
+     - 598
+     - 2,939
+
+Carrier 2's two stores are spread from x 930 to 2,282 um and from the
+channel between the macro rows (y 483 um) to the north edge, while the
+other three carriers stand in the eastern column.
+
+Versions
+--------
+
+Insertion is the latest sink with the late derate and skew the spread of the
+late arrivals, in ns, in g2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Distribution
+     - clk_core
+     - hclk
+     - clk_link
+     - clk_rx
+   * - tree-d0
+     - gates cloned over 12 registers, taps of 16 leaves and 250 fF, trunk
+       buffers over 8 and 400 fF at their groups' centroids, repeaters
+       every 800 um
+     - 5.21 / 1.30
+     - 3.27 / 0.51
+     - 4.47 / 0.46
+     - 5.31 / 0.81
+   * - tree-d1
+     - as d0, trunk buffers over 6 and 350 fF at the corner of their group
+       nearest the root, repeaters every 1 mm
+     - 4.26 / 1.13
+     - 2.89 / 0.50
+     - 4.02 / 1.18
+     - 4.51 / 1.33
+   * - tree-d2
+     - clkbuf_16 leaves below every gate, and the gate clones (or a
+       clkbuf_4 for free registers) over 4 leaves and 60 fF, taps of 12 and
+       250 fF, trunks of 4 and 350 fF
+     - 4.16 / 1.45
+     - 3.28 / 0.89
+     - 4.20 / 1.59
+     - 4.25 / 1.29
+   * - tree-d3
+     - the specification's levels: gated leaves of 12 registers and 45 fF,
+       free leaves of 28 and 110 fF, taps of 24 and 400 fF, trunks of 8 and
+       500 fF, the root over at most 4, repeaters every 1 mm
+     - 3.83 / 1.17
+     - 2.97 / 0.85
+     - 4.02 / 1.58
+     - 3.74 / 0.93
+   * - tree-d3b
+     - d3 with the early taps delayed in 0.25 ns steps (``make
+       tree-trial``)
+     - 3.80 / 0.55
+     - 2.97 / 0.52
+     - 3.99 / 0.64
+     - 3.74 / 0.43
+
+With the trunk buffers at their groups' centroids (d0), the path to a sink
+ran back and forth across the die: clk_core's latest sink passed a trunk
+buffer at (2049, 858) um, then (1428, 1082) and (1981, 1247), 0.6 to 0.75 ns
+a stage. Putting each trunk buffer at its group's corner nearest the root
+(d1) removed the detours. The extra branch level of d2 cost one stage on
+every path and took back what it saved in taps. Larger taps and trunks (d3)
+took one trunk level out of clk_core. The tap balance (d3b) brought every
+domain's skew within 0.04 ns of the limit or under it without moving its
+latest sink. It added 137 clkbuf_2 on clk_core, 21 on hclk, 15 on clk_rx and
+29 on clk_link.
+
+Where the time goes
+-------------------
+
+clk_core's latest sink in d3 is a register of carrier 2's store in the
+macro channel at (1313, 601) um. Against it stands the stock tree's latest
+clk_core path, as *Clock tree attempts* gives it for run cts-t4 on the first
+pass's placement.
+
+=================================  ===============  ================
+Stage                              cts-t4 (ns)      tree-d3 (ns)
+=================================  ===============  ================
+port buffer, test mux              0.41             0.46
+root inverter                      0.36             0.37
+balancing buffers                  1.25             none
+root buffer and upper levels       2.62 (seven)     1.29 (two trunks)
+repeater                           none             0.53
+tap                                in the levels    0.60
+leaf (gate clone)                  in the levels    0.54
+=================================  ===============  ================
+
+Each stage of d3 but the gate clone (0.02 ns over) is under the
+specification's table, which takes each level at its load limit. The derated budget estimates and these runs agree
+within 0.16 ns: clk_core 3.72 against 3.81, hclk 3.13 against 2.97,
+clk_link 3.98 against 3.99 and clk_rx 3.62 against 3.74.
+
+Result
+------
+
+The designed distribution removes three of the four causes. No gated
+branch needs balancing, the levels have a fanout of 8 to 24, and no buffer
+drives more than about 500 fF. Before the stage's later steps and repair, it takes clk_core from 5.57 to
+3.80 ns and hclk from 3.67 to 2.97 ns on the same database, and meets hclk's and
+clk_rx's limits with their skews. clk_core still misses 3.5 ns by 0.30 ns,
+and clk_link's skew misses by 0.04 ns. clk_link and clk_rx meet their
+insertion limit without the 0.3 ns margin that the budget keeps for
+extraction.
+
+What is left is the fourth cause. The budget closes on clk_core and clk_link
+only when their sinks lie within about 1.8 mm of their pins, so that no
+repeater stands in the path. clk_core's reach 2.76 mm. The clock tree stage
+of the flow still builds the release 1.1 trees, since a distribution that
+misses clk_core would not serve a release, and the distribution has not
+been through timing repair, routing or extraction. The next step is a
+placement that brings clk_core's sinks within reach of its pin (carrier 2 out
+of the north band and the channel, and the FIFO ends of the west macros
+nearer the eastern column), and clk_link's event counters beside the TX
+lane.
