@@ -24,7 +24,15 @@ unless its row names another.
 Open are the specification's clock-tree insertion and skew limits, which
 sign-off does not judge. They stand in `signoff/pending` as a project row,
 so `make signoff` exits non-zero on the clock report. The trees are being
-rebuilt toward them for release 1.2.
+rebuilt toward them for release 1.2. The specification now budgets each
+domain from the kit's stage delays (section Clock trees), and `make
+tree-trial` builds that distribution on the placed database. On placed
+wires before repair it meets hclk (2.97 ns) and clk_rx (3.74 ns, skew
+0.43 ns), but clk_core reaches 3.80 ns and clk_link's skew 0.64 ns
+(`runs/designed_clock_trees.rst`). clk_core's budget needs its sinks within
+1.8 mm of its pin, and they lie up to 2.76 mm away, so the next layout
+changes the placement. The flow's clock tree stage still builds release
+1.1's trees, and nothing of the new distribution has been routed.
 
 ## Targets and results
 
@@ -59,7 +67,8 @@ Both groups passed in the release run, whose records keep no figures of them.
 ## Open items and known weaknesses
 
 - The clock trees miss their limits (see the table). Three ways of
-  building them did no better (`runs/clock_tree_attempts.rst`).
+  building the stock trees did no better (`runs/clock_tree_attempts.rst`),
+  and the designed distribution misses clk_core on this placement.
 - Setup (+0.082 ns) and hold (+0.003 ns) have little margin.
 - The RX read nets meet only after the ECO's read-net step. Earlier stages
   still see the global router's detour.
@@ -89,7 +98,10 @@ every sign-off group in every mode, writes the hand-off views (`make
 handoff`) and runs the checks below. It fails if any part fails.
 
 Stages: `synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`,
-`grt`, `drt`, `eco`, `finish`, `gds`. `make model` runs the Murphi models.
+`grt`, `drt`, `eco`, `finish`, `gds`. `make sink-map` lists each clock
+domain's sinks on the placed database, and `make tree-trial` builds and
+reports the designed clock distribution on a copy of it. `make model` runs
+the Murphi models.
 
 | Target | What it checks | Bad-input test |
 |---|---|---|
