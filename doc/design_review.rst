@@ -259,3 +259,95 @@ Found during design
      - The hold lasts until the latest failed deadline plus one READ_TIMEOUT,
        and two intervals of the reset value after hresetn.
      - ``test=reads`` and ``test=reset_hclk``.
+
+
+Clock tree review
+-----------------
+
+The clock plan of *lokrum_dlc specification*, section Clock trees, was
+reviewed before the clock tree stage was rebuilt, by a reviewer who had the
+requirements and the clock plan only. Each finding was worked with the
+kit's Liberty on small netlists. The fixes are in the specification and in
+``flow/clock_tree.tcl`` and ``flow/trees.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The stage delays were taken at a 0.3 ns input slew. A trunk at
+       500 fF passes on a 0.75 ns edge, and the next stages then take 0.1
+       to 0.2 ns more each. Recomputed, clk_link's estimate is 4.19 ns
+       derated against 4.0 ns, and hclk and clk_rx miss their bounds.
+     - high
+     - Stage delays with the slews carried from stage to stage. Loads
+       capped at 350 fF a trunk and 300 fF a tap, and the root inverter
+       sized to clkinv_16.
+     - ``make clock-report CLOCK_DB=build/flow/trees.odb``, then ``make
+       clock-report`` on the routed layout.
+   * - C2
+     - clk_rx's farthest sink is 2.94 mm from its pin, beyond the 2.8 mm
+       that one repeater reaches at a 1 mm spacing, and a second repeater
+       takes it to 4.21 ns derated.
+     - high
+     - Repeaters every 1.4 mm, which a clkbuf_16 drives at 0.3 pF. The
+       clock tree stage places none on clk_rx's paths.
+     - As C1.
+   * - C3
+     - The clkbuf_4 in front of the RX lane FIFOs' read registers adds
+       about 0.35 ns to clk_core's farthest sinks and to its skew, and the
+       budget did not count it.
+     - high
+     - Kept on this layout, because the read nets are routed straight only
+       in the ECO and the stages before it still see the detour that gave
+       the fourth pass's setup miss. The budget now counts it. Open until
+       the read nets route straight before the ECO.
+     - ``make clock-report`` and sign-off's setup slack at the read
+       registers.
+   * - C4
+     - clk_core's far sinks lie 2.4 mm to the south-east and 2.76 mm to
+       the west of its pin, so its root drives about 1 mm of wire each way,
+       460 fF or more. A clkinv_8 there takes 0.67 ns, not 0.40 ns.
+     - medium
+     - clkinv_16 at every test-mux root, driving up to six trunk buffers,
+       and the root stage counted at its load.
+     - As C1.
+   * - C5
+     - One clkbuf_2 in front of a tap adds only about 0.19 ns, since it
+       also sharpens the tap's input edge. A tap that leads by 0.49 ns keeps
+       0.30 ns after one cell, and with the read registers' delay clk_core's
+       spread reaches 0.65 ns.
+     - medium
+     - The balance counts cells from the measured lead against the latest
+       tap. The spread after the balance is read in the clock report, which
+       gave 0.48 ns on clk_core on the trial. Delay cells sized against the
+       real slew are not yet used.
+     - ``make clock-report`` and sign-off's clock skew figure.
+   * - C6
+     - The clkbuf_16 that clk_link's root NAND drives falls 20 to 28 ps
+       faster than it rises, so the high phase at its output is 7.985 to
+       7.994 ns at G2, and at the registers down to 7.57 ns at ss. The
+       rate-switch test measures at the NAND output, as finding R6 states,
+       where it passes by 1.5 to 11 ps.
+     - medium
+     - None on this layout. Release 1.1 has the same root buffer. The
+       phase at the registers is listed as a known weakness.
+     - ``make rate-switch`` at the mux output.
+   * - C7
+     - About 130 gate clones a store give more taps and trunks than a root
+       of four can drive.
+     - medium
+     - The record gives the counts per domain (clk_core 1,253 nodes below
+       79 taps and two trunk levels), and the root drives up to six.
+     - ``make trees`` log.
+   * - C8
+     - An sdlclkp_4 reaches 150 ps at tt at 46 fF, and at the 45 fF cap
+       leaves 2 ps for the wire's resistance.
+     - low
+     - Gated leaves capped at 40 fF.
+     - Sign-off's clock-pin slew at tt.

@@ -5,32 +5,26 @@
 FINAL_DIR := $(FLOW_DIR)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: stitch cts grt drt eco finish gds routed-picture tree-trial sink-map
+.PHONY: stitch trees cts grt drt eco finish gds routed-picture sink-map
 
 stitch: place
 	@$(STAGE) stitch $(FLOW_DIR)/stitched.odb $(STAGE_SCRIPTS) flow/scan_stitch.tcl $(FLOW_DIR)/placed.odb \
 	    -- $(OPENROAD) flow/scan_stitch.tcl
 
-# The trees and their repair in function, then hold in shift in a session
-# of its own
-cts: stitch
-	@$(STAGE) cts $(FLOW_DIR)/cts.odb $(STAGE_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl flow/report_timing.tcl flow/shift_hold.tcl \
-	    constraints/shift.sdc $(FLOW_DIR)/stitched.odb \
-	    -- sh -c '$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/shift_hold.tcl'
+# The clock distribution of the specification's section Clock trees, built
+# from the placed sinks; make clock-report CLOCK_DB=build/flow/trees.odb
+# reports it on placed wires
+trees: stitch
+	@$(STAGE) trees $(FLOW_DIR)/trees.odb $(STAGE_SCRIPTS) flow/trees.tcl flow/clock_tree.tcl flow/clock_latency.tcl \
+	    $(FLOW_DIR)/stitched.odb \
+	    -- $(OPENROAD) flow/trees.tcl
 
-# The designed clock distribution of the specification's section on clock
-# trees, built on a copy of the stitched database and reported in g2 and g1
-# with wires estimated from placement
-TREE_TRIAL_DIR := $(FLOW_DIR)/tree_trial
-tree-trial: stitch
-	mkdir -p $(TREE_TRIAL_DIR)
-	cd $(FLOW_ROOT) && $(OPENROAD) flow/tree_trial.tcl > $(TREE_TRIAL_DIR)/build.log 2>&1 || (tail -n 5 $(TREE_TRIAL_DIR)/build.log; exit 1)
-	grep '^Clock tree' $(TREE_TRIAL_DIR)/build.log
-	cd $(FLOW_ROOT) && status=0; for mode in g2 g1; do \
-	    env CLOCK_MODE=$$mode CLOCK_DB=$(TREE_TRIAL_DIR)/tree.odb SPEF= CLOCK_LIMITS= \
-	        $(OPENROAD) scripts/clock_report.tcl > $(TREE_TRIAL_DIR)/clock_$$mode.txt 2>&1 || status=1; \
-	    sed -n '/^Clock trees/,$$p' $(TREE_TRIAL_DIR)/clock_$$mode.txt; \
-	done; exit $$status
+# Repair in function against the trees, then hold in shift in a session of
+# its own
+cts: trees
+	@$(STAGE) cts $(FLOW_DIR)/cts.odb $(STAGE_SCRIPTS) flow/cts.tcl flow/report_timing.tcl flow/shift_hold.tcl \
+	    constraints/shift.sdc $(FLOW_DIR)/trees.odb \
+	    -- sh -c '$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/shift_hold.tcl'
 
 # Clock sinks of the placed database by domain: counts, spread, distance
 # from the pin and density

@@ -6,21 +6,21 @@
 # free registers stand at the same depth. Group sizes and loads come from
 # the stage-delay table in the specification's section Clock trees, and the
 # groups are found by splitting each level's points in half across their
-# longer side until every group fits. The clock tree stage uses only
-# size_root_drivers so far; make tree-trial builds the distribution.
+# longer side until every group fits.
 
 set clock_tree_dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 
 # The test muxes' output inverters and the clock gates come from the RTL at
-# their smallest sizes. Each now drives a tree's root buffer, and at those
-# sizes they added about 0.6 ns to every insertion delay. The link mux's
-# NAND stages keep their RTL size, which their duty-cycle balance rests on.
+# their smallest sizes. Each inverter drives the first trunk wires of its
+# tree and takes clkinv_16, which the budget's root stage assumes, and each
+# gate clone drives a leaf. The link mux's NAND stages keep their RTL size,
+# which their duty-cycle balance rests on.
 set test_muxes {u_clk_core_mux u_hclk_mux u_clk_g1_mux u_clk_g2_mux u_clk_rx_mux}
 
 proc size_root_drivers {} {
     global test_muxes
     set block [ord::get_db_block]
-    set root_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+    set root_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
     foreach mux $test_muxes {
         [$block findInst $mux/u_inv] swapMaster $root_inverter
     }

@@ -1,59 +1,11 @@
-# Clock trees, then timing repair against the built trees
+# Timing repair against the clock trees
 source flow/common.tcl
 source flow/report_timing.tcl
-read_db $flow_dir/stitched.odb
+read_db $flow_dir/trees.odb
 setup_timing
 
 set block [ord::get_db_block]
-
-# SRAM clock pins
-# The tree builder gives macros a tree of their own, which clocked SRAMs
-# well before the registers that they talk to. The clock pins are taken off
-# before the trees are built and joined to their register tree afterwards.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin {clk0 clk1} {
-        set iterm [$inst findITerm $pin]
-        lappend macro_clocks $iterm [$iterm getNet]
-        $iterm disconnect
-    }
-}
-
-# Root drivers
-source flow/clock_tree.tcl
-size_root_drivers
-
-# Trees
-# Non-default rules on the trees broke timing repair and global routing of
-# clock nets, so the trees are built without them.
-source flow/npc_padding.tcl
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
-
-# The tree builder takes the cell that drives a tree's net for the tree's
-# root and moves it to the root buffer, 1.4 mm from its mux. A mux2i_2 then
-# took 1.78 ns to drive the wire. Each root inverter goes back beside its
-# mux, and the wire is driven by clkinv_8.
-foreach mux $test_muxes {
-    set box [[$block findInst $mux/u_mux] getBBox]
-    [$block findInst $mux/u_inv] setLocation [$box xMax] [$box yMin]
-}
-
-# clk_link root
-# The link mux's output NAND goes back beside its functional NAND, and the
-# root buffer, the NAND's only load, beside it. Each NAND stage then drives
-# a short wire and one input, as the duty-cycle balance assumes. Driving
-# the trunk itself, the NAND shortened the high phase to 7.92 ns.
-set func_nand [$block findInst u_link_clock/u_test_mux/u_func_nand]
-set out_nand [$block findInst u_link_clock/u_test_mux/u_out_nand]
-set box [$func_nand getBBox]
-$out_nand setLocation [$box xMax] [$box yMin]
-set box [$out_nand getBBox]
-foreach iterm [[[$out_nand findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { [$iterm getInst] setLocation [$box xMax] [$box yMin] }
-}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Tree walks
 proc tree_leaves {root} {
@@ -157,66 +109,6 @@ proc hang_on_leaf {iterms leaf {estimated 0}} {
         puts [format "CTS: %d registers on a clkbuf_4 of their own at (%.1f, %.1f) from %s, beside leaf %s" \
             [llength $members] $x $y [$parent getName] [$leaf getName]]
     }
-}
-
-# Registers on upper tree levels
-# The tree builder left a lockup latch on a net of the clk_link tree that
-# drives six leaf buffers over long wires, and sign-off read 510 ps of
-# clock slew at its pin at tt (150 allowed). A flop or latch on a net that
-# also drives tree buffers moves to the nearest leaf below that net. Clock
-# gates stay where they are, since their trees hang below them. The SRAM
-# clock pins are still off, so every buffer here is the tree's own.
-set upper_moved 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-    set registers {}
-    set buffers 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[string match *__clkbuf_* [$master getName]] && [[$inst findITerm A] getNet] eq $net} {
-            incr buffers
-        } elseif {[$master isSequential] && ![string match *dlclkp* [$master getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            lappend registers $iterm
-        }
-    }
-    if {!$buffers || ![llength $registers]} continue
-    set leaves [tree_leaves $net]
-    if {![llength $leaves]} continue
-    set by_leaf [dict create]
-    foreach iterm $registers {
-        set nearest [nearest_leaf $iterm $leaves]
-        dict lappend by_leaf $nearest $iterm
-        incr upper_moved
-        puts [format "CTS: %s/%s from %s to leaf %s" [string map {\\ ""} [[$iterm getInst] getName]] \
-            [[$iterm getMTerm] getName] [$net getName] [$nearest getName]]
-    }
-    dict for {leaf iterms} $by_leaf { hang_on_leaf $iterms $leaf }
-}
-puts "CTS: $upper_moved registers moved from upper tree levels to leaves"
-
-# SRAM clock drivers
-# Each SRAM clock pin gets a clkbuf_8 of its own at the pin, driven from the
-# net above the leaf buffer that stands nearest to it, so that it arrives
-# with that leaf. Hung on the leaf net itself, an SRAM pin slowed the leaf's
-# registers to a 709 ps clock slew.
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-foreach {iterm root} $macro_clocks {
-    set nearest [nearest_leaf $iterm [tree_leaves $root]]
-    set parent $root
-    if {$nearest ne ""} {
-        foreach driver [$nearest getITerms] {
-            if {[$driver isOutputSignal]} { set parent [[[$driver getInst] findITerm A] getNet] }
-        }
-    }
-    $iterm connect $parent
-    set pin [$iterm getBBox]
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    insert_buffer -load_pins [get_pins $name] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-        -location [list [expr {([$pin xMin] + [$pin xMax]) / 2 / $dbu}] [expr {([$pin yMin] + [$pin yMax]) / 2 / $dbu}]] \
-        -buffer_name sram_clock -net_name sram_clock_net
-    puts [format "CTS: %s on its own driver from %s" [string map {\\ ""} $name] [$parent getName]]
 }
 
 # Every clock pin still on a net

@@ -12,11 +12,11 @@ kit's stage delays, and judged each version at the clock tree stage.
 
 Every run here starts from the stitched database of the release 1.1 flow,
 rebuilt from synthesis on this machine (8 threads, the same RTL and flow as
-cd01580). ``make tree-trial`` builds the trees on a copy and runs ``make
-clock-report``'s script in g2 and g1 at ss, with wires estimated from
-placement and the 5% late derate. No timing or hold repair runs, and the
-clock tree stage's own later steps (port register moves, the RX read
-registers' clkbuf_4) are not applied. Nothing was routed or extracted.
+cd01580). ``make tree-trial`` (flow f606f52) built the trees on a copy and
+ran ``make clock-report``'s script in g2 and g1 at ss, with wires estimated
+from placement and the 5% late derate. No timing or hold repair ran, and
+the clock tree stage's own later steps (port register moves, the RX read
+registers' clkbuf_4) were not applied. Nothing was routed or extracted.
 
 Baseline
 --------
@@ -126,8 +126,7 @@ late arrivals, in ns, in g2.
      - 4.02 / 1.58
      - 3.74 / 0.93
    * - tree-d3b
-     - d3 with the early taps delayed in 0.25 ns steps (``make
-       tree-trial``)
+     - d3 with the early taps delayed in 0.25 ns steps
      - 3.80 / 0.55
      - 2.97 / 0.52
      - 3.99 / 0.64

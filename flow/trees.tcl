@@ -1,6 +1,6 @@
-# Trial of the designed clock distribution on a copy of the stitched
-# database, with wires estimated from placement. make tree-trial reports
-# it with the clock report of each mode.
+# Clock trees of every domain, built from the placed sinks
+# The slow corner is loaded alone, since the tap balance reads a generated
+# clock's latency, which mixes the corners of one session.
 set corners slow
 source flow/common.tcl
 source flow/clock_latency.tcl
@@ -14,14 +14,14 @@ set core [$block getCoreArea]
 set clock_core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / $clock_tree_dbu}}]
 set clock_keepouts [macro_keepouts 10]
 
-# Levels, from the specification's section on clock trees
+# Levels, from the specification's section Clock trees
 set settings {
     leaf_count 28 leaf_load 110
-    gate_count 12 gate_load 45
+    gate_count 12 gate_load 40
     branch_count 0 branch_load 0
-    tap_count 24 tap_load 400
-    trunk_count 8 trunk_load 500
-    root_count 4 spacing 1000
+    tap_count 24 tap_load 300
+    trunk_count 8 trunk_load 350
+    root_count 6 spacing 1400
 }
 
 # clk_link root
@@ -63,5 +63,15 @@ foreach clock {clk_core hclk clk_rx clk_link} {
     estimate_parasitics -placement
 }
 
+# Gate enables
+# Each store's enable now reaches up to 130 gate clones. Unbuffered, it
+# arrived 1.3 ns late at their GATE pins with a 10 ns slew.
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+repair_design
+
+source flow/npc_padding.tcl
+detailed_placement
+check_placement -verbose
+
 global_connect
-write_db $flow_dir/tree_trial/tree.odb
+save_stage trees
