@@ -303,10 +303,9 @@ kit's Liberty on small netlists. The fixes are in the specification and in
        about 0.35 ns to clk_core's farthest sinks and to its skew, and the
        budget did not count it.
      - high
-     - Kept on this layout, because the read nets are routed straight only
-       in the ECO and the stages before it still see the detour that gave
-       the fourth pass's setup miss. The budget now counts it. Open until
-       the read nets route straight before the ECO.
+     - Removed. It answered the second pass's setup miss on detoured read
+       nets, which the ECO now routes straight. The stages before the ECO
+       still see the detour and its setup miss, which the ECO removes.
      - ``make clock-report`` and sign-off's setup slack at the read
        registers.
    * - C4
@@ -315,7 +314,9 @@ kit's Liberty on small netlists. The fixes are in the specification and in
        460 fF or more. A clkinv_8 there takes 0.67 ns, not 0.40 ns.
      - medium
      - clkinv_16 at every test-mux root, driving up to six trunk buffers,
-       and the root stage counted at its load.
+       behind a mux2i_4, and the root stage counted at its load. Behind the
+       RTL's mux2i_2 the clkinv_16 delayed a falling clock edge 0.67 ns
+       more than a rising one, which an SRAM's falling-edge read pays for.
      - As C1.
    * - C5
      - One clkbuf_2 in front of a tap adds only about 0.19 ns, since it

@@ -1558,154 +1558,158 @@ Distribution
 ^^^^^^^^^^^^
 
 Every domain has the same levels, which ``flow/clock_tree.tcl`` builds from
-the placed sinks.
+the placed sinks in the flow's ``trees`` stage.
 
 ==============  ===================  ==============================================
 Level           Cell                 Group
 ==============  ===================  ==============================================
 leaf            clkbuf_16            up to 28 registers and 110 fF
-gated leaf      sdlclkp_4 (a clone)  up to 12 registers of one gate and 45 fF
+gated leaf      sdlclkp_4 (a clone)  up to 12 registers of one gate and 40 fF
 SRAM leaf       clkbuf_8             one SRAM clock pin, at the pin
-tap             clkbuf_16            up to 24 leaves and 400 fF
-trunk           clkbuf_16            up to 8 taps and 500 fF, at the group's corner
+tap             clkbuf_16            up to 24 leaves and 300 fF
+trunk           clkbuf_16            up to 8 taps and 350 fF, at the group's corner
                                      nearest the root
-repeater        clkbuf_16            one every 1 mm on a longer trunk or tap edge
-root            clkinv_8             up to 4 trunk buffers
+repeater        clkbuf_16            one every 1.4 mm on a longer trunk or tap edge
+root            clkinv_16            up to 6 trunk buffers
 ==============  ===================  ==============================================
 
 The leaf loads come from the clock-pin slew limit of 150 ps at tt. A
-clkbuf_16 reaches it at about 130 fF and an sdlclkp_4 at about 48 fF. Each
-clock gate with more registers than a gated leaf holds is cloned, one copy
-for each group of its registers, with the same enable, test enable and
-clock. The gated registers then stand at the same depth as the free ones,
-behind a gate whose delay is within 0.1 ns of a free leaf's, and nothing
-has to be delayed to match a gated branch. The groups at each level are
-found by halving the level's points across their longer side until every
-group fits. A trunk buffer stands at the corner of its group nearest the
-root, so that no path runs back towards the root. clk_link's root is a
-clkbuf_16 beside the link mux's output NAND, which keeps that NAND's load
-to one input (review finding R6).
-
-Stage delays
-^^^^^^^^^^^^
-
-The delays below are from the ss Liberty with a 0.3 ns input slew and the
-load lumped. Clock wires are estimated on met3 at 0.215 fF/um, so 1 mm of
-trunk is 215 fF.
-
-=================  =========  ============  ==========
-Stage              Cell       Load          Delay (ns)
-=================  =========  ============  ==========
-port buffer        clkbuf_4   test mux      0.22
-test mux (fall)    mux2i_2    clkinv_8      0.23
-root               clkinv_8   230 fF        0.45
-repeater           clkbuf_16  1 mm, 230 fF  0.56
-trunk              clkbuf_16  500 fF        0.83
-tap                clkbuf_16  400 fF        0.73
-leaf               clkbuf_16  110 fF        0.43
-gated leaf         sdlclkp_4  45 fF         0.52
-SRAM leaf          clkbuf_8   20 fF         0.34
-=================  =========  ============  ==========
-
-A trunk, tap and leaf together reach about 0.8 mm from where the trunk
-buffer stands, and the root's own wire about 1 mm more. A sink farther than
-1.8 mm from its pin therefore needs a repeater. clk_link's path from the
-clk_g2 pin to the input of its root buffer (port buffer and the link mux's
-NAND pairs) takes 0.68 ns in the trial below, and its root buffer driving
-1 mm another 0.56 ns.
+clkbuf_16 reaches it at about 130 fF and an sdlclkp_4 at 46 fF. Each clock
+gate with more registers than a gated leaf holds is cloned, one copy for
+each group of its registers, with the same enable, test enable and clock.
+The gated registers then stand at the same depth as the free ones, behind a
+gate whose delay is within 0.1 ns of a free leaf's, and nothing has to be
+delayed to match a gated branch. Each enable then reaches up to 130 clones
+and is buffered in the same stage. The groups at each level are found by
+halving the level's points across their longer side until every group
+fits. A trunk buffer stands at the corner of its group nearest the root, so
+that no path runs back towards the root. clk_link's root is a clkbuf_16
+beside the link mux's output NAND, which keeps that NAND's load to one
+input (review finding R6). The tap and trunk loads are capped below what a
+clkbuf_16 can drive, because each stage's output slew slows the next
+(review finding C1).
 
 Budget
 ^^^^^^
 
-The farthest sink is measured from the pin on the placed database of the
-release 1.1 flow (``make sink-map``).
+``flow/clock_budget.tcl`` times each domain's path as a chain of its stages
+in the ss Liberty, each stage at the largest load of its level in the built
+trees and with the slews carried from stage to stage. Wires are estimated
+on met3 at 0.215 fF/um. The front is the port buffer and the test mux, or
+for clk_link the port buffer and the link mux's two NAND pairs.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Sinks
-     - Farthest (mm)
+     - Front (ns)
      - Root (ns)
      - Repeater (ns)
-     - Trunk (ns)
+     - Trunks (ns)
      - Tap (ns)
      - Leaf (ns)
      - Estimate (ns)
      - Derated (ns)
      - Bound (ns)
    * - clk_core
-     - 8,261
-     - 2.76
-     - 0.90
-     - 0.56
-     - 0.83
-     - 0.73
-     - 0.52
-     - 3.54
-     - 3.72
+     - 0.51
+     - 0.34
+     - none
+     - 0.69 + 0.77
+     - 0.71
+     - 0.54 (gate)
+     - 3.56
+     - 3.74
      - 3.03
    * - hclk
-     - 1,689
-     - 1.78
-     - 0.90
-     - 0
-     - 0.83
-     - 0.73
-     - 0.52
-     - 2.98
-     - 3.13
+     - 0.51
+     - 0.27
+     - none
+     - 0.61
+     - 0.66
+     - 0.53 (gate)
+     - 2.57
+     - 2.70
      - 3.03
    * - clk_link
-     - 644
-     - 2.67
-     - 1.24
-     - 0.56
-     - 0.83
+     - 0.71
+     - 0.52
+     - 0.60
+     - 0.72
      - 0.73
-     - 0.43
-     - 3.79
-     - 3.98
+     - 0.48
+     - 3.77
+     - 3.96
      - 3.51
    * - clk_rx
-     - 768
-     - 2.94
-     - 0.90
-     - 0.56
-     - 0.83
-     - 0.73
-     - 0.43
-     - 3.45
-     - 3.62
+     - 0.51
+     - 0.47
+     - 0.67
+     - 0.70
+     - 0.69
+     - 0.46
+     - 3.50
+     - 3.68
      - 3.51
 
 The bound is the limit less the derate and the 0.3 ns margin. hclk and
-clk_rx stay under their bounds by 0.05 and 0.06 ns. clk_link meets its
-limit but not the margin, 0.28 ns over its bound, and clk_core misses its
-limit itself, derated at 3.72 ns. Without their repeater both would meet
-their bounds, which needs their sinks within 1.8 mm of the pin. On this
-floorplan clk_core's sinks are up to 2.76 mm away and span 2.9 x 1.46 mm:
-the read registers of the RX lane FIFOs at the west end of the lower row's
-top edge, carrier 2's stores spread over the north band and down into the
-macro channel, and the eastern column's south corner, 2.4 mm from the pin.
-clk_link's farthest sinks are the event counters of the TX lane, placed
-beside the register file at the east end.
+clk_rx meet it, and clk_link meets its limit with 0.04 ns to spare. The
+chain for clk_core, with every level at its largest load, is 0.24 ns over
+the limit. The built trees arrive earlier than these chains, since no path
+meets the largest load at every level, and the clock tree stage's trees
+meet every limit on placed wires (below). clk_core keeps the least margin.
 
-The trial of this distribution on the placed database gave estimates within
-0.16 ns of the derated budget (*Designed clock distribution* in runs/).
+clk_core has 8,261 sinks, 6,144 of them behind the carrier stores' eight
+gates, which become about 1,060 gated leaves. Its sinks lie up to 2.76 mm
+from its pin and span 2.9 x 1.46 mm: the read registers of the RX lane
+FIFOs at the west end of the lower row's top edge, carrier 2's stores
+spread over the north band and down into the macro channel, and the eastern
+column's south corner, 2.4 mm from the pin. About 80 taps need two trunk
+levels under a root of six, and every path pays for both. A margin of
+0.3 ns on clk_core needs one level less, which needs fuller gated leaves or
+its sinks within about 1.8 mm of the pin, so that a tap can take a trunk's
+place.
+
+The test mux in front of each root inverter is a mux2i_4. The clkinv_16's
+input is large, and behind a mux2i_2 a falling clock edge reached the
+registers 0.67 ns later than a rising one, against 0.47 ns behind the
+mux2i_4. An SRAM launches its read data on the falling edge, so that
+distortion comes out of the read margin.
 
 Skew
 ^^^^
 
 Gated and free registers stand at the same depth, and their leaves differ
 by about 0.1 ns. SRAM clock pins have a leaf of their own, about 0.1 ns
-earlier than the registers. Where the repeaters give one tap an earlier
-path than another, the early tap gets clkbuf_2 cells in front of it, one
-for each 0.25 ns that it leads the latest tap by, which brings the spread
-down without raising the latest arrival. The RX lane FIFOs' read
-registers keep the clkbuf_4 that delays their capture (section SRAM read
-margin), which adds about 0.35 ns to their arrival, so they count against
-both the insertion delay and the skew of clk_core.
+earlier than the registers. Where the repeaters or lighter loads give one
+tap an earlier path than another, the early tap gets clkbuf_2 cells in
+front of it, one for each 0.25 ns of its lead over the latest tap, which
+brings the spread down without raising the latest arrival. One cell adds
+only about 0.19 ns at ss, because it also sharpens the tap's input edge
+(review finding C5).
+
+The RX lane FIFOs' read registers no longer take their clock behind an
+extra clkbuf_4 (review finding C3). That delay answered the second pass's
+setup miss on read nets that the router had detoured, and the ECO now
+routes those nets straight. The read leaves a macro about 1.3 ns after the
+falling edge in the macros' Liberty view, so a straight net leaves about
+4 ns of the half period.
+
+Trees of the flow
+^^^^^^^^^^^^^^^^^
+
+On the placed database of the release 1.1 flow, the clock tree stage
+(``make clock-report CLOCK_DB=build/flow/cts.odb``, placed wires, g2) gives
+the following (*Designed clock distribution* in runs/).
+
+=========  ==============  ==========  ==================
+Clock      Insertion (ns)  Skew (ns)   Limits met
+=========  ==============  ==========  ==================
+clk_core   2.88 to 3.87    0.67        neither
+hclk       2.08 to 2.69    0.39        both
+clk_link   2.84 to 3.56    0.41        both
+clk_rx     2.80 to 3.61    0.50        both
+=========  ==============  ==========  ==================
 
 RTL freeze
 ----------

@@ -12,7 +12,6 @@ read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 set domains {
     clk_core {3.5 {{clkinv_16 317} {clkbuf_16 339} {clkbuf_16 339} {clkbuf_16 279} {clkbuf_16 85}}}
     clk_core_gated {3.5 {{clkinv_16 317} {clkbuf_16 339} {clkbuf_16 339} {clkbuf_16 279} {sdlclkp_4 35}}}
-    clk_core_read {3.5 {{clkinv_16 317} {clkbuf_16 339} {clkbuf_16 339} {clkbuf_16 279} {clkbuf_16 85} {clkbuf_4 30}}}
     hclk {3.5 {{clkinv_16 203} {clkbuf_16 303} {clkbuf_16 257} {sdlclkp_4 35}}}
     clk_link {4.0 {{nand2_4 5} {nand2_4 5} {nand2_4 5} {nand2_4 8} {clkbuf_16 277} {clkbuf_16 210} {clkbuf_16 362} {clkbuf_16 287} {clkbuf_16 96}}}
     clk_rx {4.0 {{clkinv_16 511} {clkbuf_16 252} {clkbuf_16 319} {clkbuf_16 268} {clkbuf_16 89}}}
@@ -29,7 +28,7 @@ foreach {name spec} $domains {
         append verilog "  sky130_fd_sc_hd__clkbuf_8 ${name}_port (.A(clk), .X(${name}_m));\n"
     } else {
         append verilog "  sky130_fd_sc_hd__clkbuf_4 ${name}_port (.A(clk), .X(${name}_0));\n"
-        append verilog "  sky130_fd_sc_hd__mux2i_2 ${name}_mux (.A0(${name}_0), .A1(1'b0), .S(1'b0), .Y(${name}_m));\n"
+        append verilog "  sky130_fd_sc_hd__mux2i_4 ${name}_mux (.A0(${name}_0), .A1(1'b0), .S(1'b0), .Y(${name}_m));\n"
     }
     set input ${name}_m
     set index 0

@@ -10,19 +10,24 @@
 
 set clock_tree_dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 
-# The test muxes' output inverters and the clock gates come from the RTL at
-# their smallest sizes. Each inverter drives the first trunk wires of its
-# tree and takes clkinv_16, which the budget's root stage assumes, and each
-# gate clone drives a leaf. The link mux's NAND stages keep their RTL size,
-# which their duty-cycle balance rests on.
+# The test muxes and their output inverters and the clock gates come from
+# the RTL at their smallest sizes. Each inverter drives the first trunk
+# wires of its tree and takes clkinv_16, which the budget's root stage
+# assumes, and its mux takes mux2i_4: a mux2i_2 raised the inverter's large
+# input 0.67 ns later for a falling clock edge than for a rising one, which
+# an SRAM's read, launched on the falling edge, pays for. Each gate clone
+# drives a leaf. The link mux's NAND stages keep their RTL size, which their
+# duty-cycle balance rests on.
 set test_muxes {u_clk_core_mux u_hclk_mux u_clk_g1_mux u_clk_g2_mux u_clk_rx_mux}
 
 proc size_root_drivers {} {
     global test_muxes
     set block [ord::get_db_block]
     set root_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+    set root_mux [[ord::get_db] findMaster sky130_fd_sc_hd__mux2i_4]
     foreach mux $test_muxes {
         [$block findInst $mux/u_inv] swapMaster $root_inverter
+        [$block findInst $mux/u_mux] swapMaster $root_mux
     }
     set gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
     foreach inst [$block getInsts] {

@@ -15,9 +15,17 @@ set_thread_count $::env(NUM_CORES)
 # one session.
 if {![info exists corners]} { set corners {slow fast} }
 define_corners {*}$corners
-read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach sram $srams {
-    read_liberty -corner slow $views/$sram.lib
+if {"slow" in $corners} {
+    read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+    foreach sram $srams {
+        read_liberty -corner slow $views/$sram.lib
+    }
+}
+if {"typical" in $corners} {
+    read_liberty -corner typical $cell_libs/sky130_fd_sc_hd__tt_025C_1v80.lib
+    foreach sram $srams {
+        read_liberty -corner typical $views/$sram.lib
+    }
 }
 if {"fast" in $corners} {
     read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib

@@ -293,43 +293,6 @@ foreach root {u_clk_core_mux/u_inv u_hclk_mux/u_inv u_clk_rx_mux/u_inv} {
         $root [dict size $arrivals] $moved [llength [concat {*}[dict values $early]]] [dict size $early] $spread]
 }
 
-# RX lane FIFO read registers
-# The RX lane macros sit in the lower row, and their dout1 nets reach the
-# read registers 12 um above the pins through a router that detours some of
-# them past the macro's end; the second pass ended 0.119 ns short there at
-# maximum RC, on the half period that a read leaves after the macro's
-# falling-edge output. Each read register's clock is taken later by a
-# clkbuf_4 for at most eight neighbouring registers of one leaf, so the
-# capture gets that buffer's delay. The registers' own outputs run a full
-# period to their readers in the eastern column.
-set read_groups [dict create]
-foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {![regexp {rx.*/read_data\[\d+\]\$_} $name]} continue
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { error "CTS: read register $name has no clock pin" }
-    dict lappend read_groups [[$clock getNet] getName] $inst
-}
-set read_delayed 0
-dict for {leaf insts} $read_groups {
-    set insts [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $insts]
-    for {set first 0} {$first < [llength $insts]} {incr first 8} {
-        set group [lrange $insts $first [expr {$first + 7}]]
-        set x 0.0
-        set y 0.0
-        foreach inst $group {
-            lassign [$inst getLocation] ix iy
-            set x [expr {$x + $ix / $dbu / [llength $group]}]
-            set y [expr {$y + $iy / $dbu / [llength $group]}]
-        }
-        set pins [lmap inst $group {get_pins "[$inst getName]/CLK"}]
-        insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location [list $x $y] \
-            -buffer_name read_capture_delay -net_name read_capture_delayed
-        incr read_delayed [llength $group]
-    }
-}
-if {!$read_delayed} { error "CTS: no RX lane FIFO read registers found" }
-puts "CTS: $read_delayed RX lane FIFO read registers clocked behind a clkbuf_4"
 estimate_parasitics -placement
 
 puts "CTS: timing before repair"

@@ -30,7 +30,7 @@ SLOW_SPEF := $(HANDOFF_DIR)/lokrum_dlc_$(corner_ss).spef
 
 .PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc \
     $(HANDOFF_CORNERS:%=handoff-spef-%) $(HANDOFF_MODES:%=handoff-sdc-%) \
-    clock-report outline-report test-clock-report test-outline-report
+    clock-report clock-corners outline-report test-clock-report test-outline-report
 
 handoff: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc
 
@@ -98,6 +98,20 @@ clock-report: $(if $(filter $(FINAL_DB),$(CLOCK_DB)),finish) $(if $(filter $(SLO
 	        $(HANDOFF_OPENROAD) scripts/clock_report.tcl > $(REPORT_DIR)/clock_$$mode.txt 2>&1 || status=1; \
 	    sed -n '/^Clock trees/,$$p' $(REPORT_DIR)/clock_$$mode.txt; \
 	    grep -q '^Clock trees' $(REPORT_DIR)/clock_$$mode.txt || tail -n 5 $(REPORT_DIR)/clock_$$mode.txt; \
+	done; exit $$status
+
+# Insertion delay of every domain at ss, tt and ff on the final layout, each
+# corner with its own extracted parasitics, for the integration notes
+clock-corners: handoff-spef
+	@mkdir -p $(REPORT_DIR)
+	@cd $(FLOW_ROOT) && status=0; \
+	for spec in ss:slow:$(corner_ss) tt:typical:$(corner_tt) ff:fast:$(corner_ff); do \
+	    corner=$${spec%%:*}; rest=$${spec#*:}; \
+	    env NUM_CORES=$(HANDOFF_THREADS) CLOCK_MODE=g2 CLOCK_DB=$(FINAL_DB) CLOCK_LIMITS= CLOCK_CORNER=$${rest%%:*} \
+	        SPEF=$(HANDOFF_DIR)/lokrum_dlc_$${rest#*:}.spef \
+	        $(HANDOFF_OPENROAD) scripts/clock_report.tcl > $(REPORT_DIR)/clock_g2_$$corner.txt 2>&1 || status=1; \
+	    sed -n '/^Clock trees/,$$p' $(REPORT_DIR)/clock_g2_$$corner.txt; \
+	    grep -q '^Clock trees' $(REPORT_DIR)/clock_g2_$$corner.txt || { tail -n 5 $(REPORT_DIR)/clock_g2_$$corner.txt; status=1; }; \
 	done; exit $$status
 
 # Outline, areas and utilization of OUTLINE_DB, with the outline that the

@@ -1,7 +1,10 @@
-# Clock tree insertion delay and skew of one mode (CLOCK_MODE) at the slow corner
-# A generated clock's latency mixes the corners of one session, so the slow
-# corner is loaded alone.
-set corners slow
+# Clock tree insertion delay and skew of one mode (CLOCK_MODE) at one corner
+# (CLOCK_CORNER, slow unless set to typical or fast), judged against the
+# limits at the slow corner only. A generated clock's latency mixes the
+# corners of one session, so the corner is loaded alone.
+set corners [expr {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne "" ? $::env(CLOCK_CORNER) : "slow"}]
+set corner_names {slow "ss 1.60 V 100 C" typical "tt 1.80 V 25 C" fast "ff 1.95 V -40 C"}
+if {![dict exists $corner_names $corners]} { error "CLOCK_CORNER must be slow, typical or fast, not $corners" }
 source flow/common.tcl
 
 set mode $::env(CLOCK_MODE)
@@ -109,7 +112,7 @@ foreach {clock root pin} $roots {
     set insertion_limit ""
     set skew_limit ""
     set result "info"
-    if {[dict exists $limits $clock]} {
+    if {$corners eq "slow" && [dict exists $limits $clock]} {
         lassign [dict get $limits $clock] insertion_limit skew_limit
         set result "met"
         if {$latest > $insertion_limit} {
@@ -127,7 +130,7 @@ foreach {clock root pin} $roots {
 
 # Table
 puts ""
-puts "Clock trees in $mode at ss 1.60 V 100 C, wires $wires"
+puts "Clock trees in $mode at [dict get $corner_names $corners], wires $wires"
 puts "Database $database"
 puts ""
 set format "%-9s %-9s %6s %5s %9s %9s %6s %7s %6s %-7s %s"
@@ -144,4 +147,8 @@ if {[llength $failures]} {
     foreach failure $failures { puts "FAIL $failure" }
     exit 1
 }
-puts "PASS clock trees in $mode"
+if {$corners eq "slow"} {
+    puts "PASS clock trees in $mode"
+} else {
+    puts "Limits are judged at the slow corner only."
+}
