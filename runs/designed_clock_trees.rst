@@ -168,6 +168,52 @@ specification's table, which takes each level at its load limit. The derated bud
 within 0.16 ns: clk_core 3.72 against 3.81, hclk 3.13 against 2.97,
 clk_link 3.98 against 3.99 and clk_rx 3.62 against 3.74.
 
+Review and the flow's trees
+---------------------------
+
+The clock plan was then reviewed (findings C1 to C8 of *lokrum_dlc design
+review*). The loads were capped lower (taps 300 fF, trunks 350 fF, gated
+leaves 40 fF), the root inverters became clkinv_16 over up to six trunks,
+repeaters stand every 1.4 mm, and the budget now chains the stage delays
+with their slews (``flow/clock_budget.tcl``). The distribution became the
+flow's ``trees`` stage, whose gate enables are buffered in the same stage,
+and the ``cts`` stage repairs timing against it.
+
+Three faults showed on the way. The first ``cts`` run stopped on a variable
+that the removed SRAM clock step had set (fixed in 654b559). The gate
+enables, each now reaching up to 130 clones, arrived 1.3 ns late with a
+10 ns slew until the ``trees`` stage buffered them:
+
+.. code-block:: text
+
+    129    1.060    9.951    7.705   14.862 ^ g_carrier[1].u_asm/_6655_/Y (sky130_fd_sc_hd__nor2_4)
+    ...
+                                    -1.324   slack (VIOLATED)
+
+And the global route of that first version showed clk_core's RX lane FIFO
+reads 0.95 ns short, with the macro's clock pin at 3.96 ns on the falling
+edge against 3.39 ns at the capture register. A mux2i_2 raising the
+clkinv_16's large input delayed every falling edge by 0.67 ns against the
+rising one. The test muxes now take mux2i_4 (0.47 ns), and the read
+registers lose the clkbuf_4 on their capture clock (finding C3), since the
+ECO routes the read nets straight.
+
+The ``cts`` stage of commit 9c91f32 on the same placed database, with
+``make clock-report CLOCK_DB=build/flow/cts.odb`` on placed wires:
+
+.. code-block:: text
+
+    clock     from       sinks  SRAM  ins. min  ins. max  limit    skew  limit result
+    clk_core  clk_core    8261     4     2.723     3.481    3.5   0.463    0.6 met
+    hclk      hclk        1689     2     1.921     2.519    3.5   0.387    0.6 met
+    clk_link  clk_g2       644     3     2.862     3.587    4.0   0.407    0.6 met
+    clk_rx    clk_rx       768     3     2.645     3.431    4.0   0.499    0.6 met
+    PASS clock trees in g2
+
+In g1 clk_link reads 3.582 ns and 0.407 ns. After the stage's repair,
+setup is met in every clock (worst 0.60 ns, hclk at ahb_hrdata) and hold
+at the fast corner (worst 0.055 ns).
+
 Result
 ------
 
