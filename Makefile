@@ -55,10 +55,12 @@ model:
 # every mode, the hand-off views and the project's own checks. Each part
 # runs even when an earlier one fails, and the target fails if any did.
 # The rate-switch simulation takes its delays from the hand-off SPEF.
-OWN_CHECKS := handoff views-readback clock-report outline-report scan-sim reset-sim
+# A release runs it with SIGNOFF_ARGS=--release, the release bars.
+OWN_CHECKS := handoff views-readback clock-report clock-corners outline-report scan-sim reset-sim
+SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/lokrum_dlc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/lokrum_dlc || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) rate-switch $(foreach corner,ss tt ff,SPEF_$(corner)=$(HANDOFF_DIR)/lokrum_dlc_$(corner_$(corner)).spef) || status=1; \
 	exit $$status
