@@ -200,7 +200,11 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route \
     -output_drc $eco_dir/route_drc.rpt -verbose 1
 
-# Rerouted long nets can break antenna rules again
+# Rerouted long nets can break antenna rules again. The scan clock's nets
+# take diodes like any other, so they are free again first: the sixth
+# pass's repair stopped on a diode for one of them (ODB-0373).
+foreach net $scan_clock { $net setDoNotTouch 0 }
+foreach inst $scan_clock_cells { $inst setDoNotTouch 0 }
 for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     detailed_route \
@@ -209,6 +213,4 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 check_antennas
 
 global_connect
-foreach net $scan_clock { $net setDoNotTouch 0 }
-foreach inst $scan_clock_cells { $inst setDoNotTouch 0 }
 write_db $flow_dir/[expr {$round == 1 ? "eco_round1" : "eco"}].odb
