@@ -245,6 +245,35 @@ proc repeat_edges {net spacing prefix} {
     }
 }
 
+# A root whose edges add up to more than reach um gives each edge longer
+# than 200 um a clkbuf_16 of its own beside it. clk_rx's root inverter drove
+# six edges of 5.7 mm in all on the sixth pass, at 1.22 ns of slew at
+# maximum RC (1.0 allowed).
+proc fan_root {net reach prefix} {
+    global clock_tree_counts
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    lassign [iterm_point $driver] x0 y0
+    set total 0.0
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [iterm_point $iterm] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set total [expr {$total + $length}]
+        if {$length > 200} { lappend far $iterm }
+    }
+    if {$total <= $reach} { return }
+    foreach iterm $far {
+        set index [incr clock_tree_counts($prefix)]
+        set buffer [new_clock_cell sky130_fd_sc_hd__clkbuf_16 ${prefix}_$index $x0 $y0]
+        drive_group $buffer X ${prefix}_net_$index [list [list $iterm]]
+        [$buffer findITerm A] connect $net
+    }
+    puts [format "Clock tree %s: root edges of %.0f um, %d of them on buffers of their own" $prefix $total [llength $far]]
+}
+
 # Clones of a clock gate, one a group of at most max_count registers. The
 # gate itself keeps the first group; each clone has its enable, test enable
 # and clock. Returns the gates' clock pins as nodes.
@@ -280,8 +309,8 @@ proc split_gate {gate max_count max_load} {
 # The distribution of one root net. Settings, as a dict: leaf_count and
 # leaf_load for the leaf buffers over registers, branch_count and
 # branch_load for the clock gates and branch buffers over leaf buffers,
-# tap_count and tap_load, trunk_count and trunk_load, and the spacing of
-# repeaters on long edges.
+# tap_count and tap_load, trunk_count and trunk_load, the spacing of
+# repeaters on long edges, and the root's reach before it fans out.
 proc build_clock_tree {root_net prefix settings} {
     global clock_tree_counts
     dict with settings {}
@@ -362,6 +391,7 @@ proc build_clock_tree {root_net prefix settings} {
         }
     }
     repeat_edges $root_net $spacing ${prefix}_repeater
+    fan_root $root_net $root_reach ${prefix}_root_fan
     set repeaters [expr {[info exists clock_tree_counts(${prefix}_repeater)] ? $clock_tree_counts(${prefix}_repeater) : 0}]
     puts [format "Clock tree %s: %d registers (%d gated, %d gates), %d leaf buffers, %d nodes below the taps, %d SRAM pins, %d inverters, %d taps, %d trunk levels, %d repeaters" \
         $prefix [expr {$free_count + $gated}] $gated $gates $leaf_total [llength $branches] $srams $inverters $taps $trunks $repeaters]

@@ -21,8 +21,14 @@ set settings {
     branch_count 0 branch_load 0
     tap_count 24 tap_load 300
     trunk_count 8 trunk_load 350
-    root_count 6 spacing 1400
+    root_count 6 spacing 1400 root_reach 1600
 }
+
+# scan_mode's port buffer drives a 1.4 mm wire up to the tree that reaches
+# the root test muxes, and as a buf_8 it left 1.10 ns of slew there at
+# maximum RC on the sixth pass (1.0 allowed). Case analysis holds the net
+# in every mode, so timing repair never sees it.
+[[lindex [[[$block findBTerm scan_mode] getNet] getITerms] 0] getInst] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 
 # clk_link root
 # The link mux's output NAND stands beside its functional NAND and drives
