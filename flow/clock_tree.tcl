@@ -245,8 +245,9 @@ proc repeat_edges {net spacing prefix} {
     }
 }
 
-# A root whose edges add up to more than reach um gives each edge longer
-# than 200 um a clkbuf_16 of its own beside it. clk_rx's root inverter drove
+# A root whose edges add up to more than reach um gives each edge a
+# clkbuf_16 of its own beside it, the short ones too, so that every path
+# keeps one depth. clk_rx's root inverter drove
 # six edges of 5.7 mm in all on the sixth pass, at 1.22 ns of slew at
 # maximum RC (1.0 allowed).
 proc fan_root {net reach prefix} {
@@ -262,7 +263,7 @@ proc fan_root {net reach prefix} {
         lassign [iterm_point $iterm] x1 y1
         set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
         set total [expr {$total + $length}]
-        if {$length > 200} { lappend far $iterm }
+        lappend far $iterm
     }
     if {$total <= $reach} { return }
     foreach iterm $far {

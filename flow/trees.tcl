@@ -21,7 +21,7 @@ set settings {
     branch_count 0 branch_load 0
     tap_count 24 tap_load 300
     trunk_count 8 trunk_load 350
-    root_count 6 spacing 1400 root_reach 1600
+    root_count 6 spacing 1400 root_reach 3000
 }
 
 # scan_mode's port buffer drives a 1.4 mm wire up to the tree that reaches
