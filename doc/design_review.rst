@@ -295,8 +295,9 @@ kit's Liberty on small netlists. The fixes are in the specification and in
        that one repeater reaches at a 1 mm spacing, and a second repeater
        takes it to 4.21 ns derated.
      - high
-     - Repeaters every 1.4 mm, which a clkbuf_16 drives at 0.3 pF. The
-       clock tree stage places none on clk_rx's paths.
+     - Repeaters every 1.4 mm, which a clkbuf_16 drives at 0.3 pF, and
+       clk_rx's root fanned out (C4). clk_rx's latest sink reads 3.542 ns
+       on placed wires.
      - As C1.
    * - C3
      - The clkbuf_4 in front of the RX lane FIFOs' read registers adds
@@ -317,6 +318,9 @@ kit's Liberty on small netlists. The fixes are in the specification and in
        behind a mux2i_4, and the root stage counted at its load. Behind the
        RTL's mux2i_2 the clkinv_16 delayed a falling clock edge 0.67 ns
        more than a rising one, which an SRAM's falling-edge read pays for.
+       A root with over 3 mm of edges drives each through a clkbuf_16 of
+       its own, since clk_rx's root drove 5.7 mm at 1.22 ns of slew on the
+       sixth pass.
      - As C1.
    * - C5
      - One clkbuf_2 in front of a tap adds only about 0.19 ns, since it

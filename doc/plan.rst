@@ -1698,18 +1698,24 @@ falling edge in the macros' Liberty view, so a straight net leaves about
 Trees of the flow
 ^^^^^^^^^^^^^^^^^
 
-On the placed database of the release 1.1 flow, the clock tree stage
-(``make clock-report CLOCK_DB=build/flow/cts.odb``, placed wires, g2) gives
-the following (*Designed clock distribution* in runs/).
+The sixth pass routed the distribution on the placement of release 1.1
+(*Sixth pass: the designed clock trees routed* in runs/). ``make
+clock-report`` on its extracted wires at ss, in g2, gives the following.
 
-=========  ==============  ==========  ==================
+=========  ==============  ==========  =====================================
 Clock      Insertion (ns)  Skew (ns)   Limits met
-=========  ==============  ==========  ==================
-clk_core   2.88 to 3.87    0.67        neither
-hclk       2.08 to 2.69    0.39        both
-clk_link   2.84 to 3.56    0.41        both
-clk_rx     2.80 to 3.61    0.50        both
-=========  ==============  ==========  ==================
+=========  ==============  ==========  =====================================
+clk_core   2.74 to 3.52    0.49        skew (insertion 0.023 ns over)
+hclk       1.94 to 2.54    0.38        both
+clk_link   2.77 to 3.66    0.58        both
+clk_rx     2.66 to 3.93    0.98        insertion
+=========  ==============  ==========  =====================================
+
+clk_rx's skew came from its root inverter, which drove five edges of
+5.7 mm, and a root with over 3 mm of edges now drives each edge through a
+clkbuf_16 of its own. On placed wires the ``trees`` stage then meets every
+limit (clk_core 3.498 ns, clk_rx 3.542 ns and 0.505 ns). That layout has
+not been routed.
 
 RTL freeze
 ----------

@@ -219,20 +219,20 @@ Result
 
 The designed distribution removes three of the four causes. No gated
 branch needs balancing, the levels have a fanout of 8 to 24, and no buffer
-drives more than about 500 fF. Before the stage's later steps and repair, it takes clk_core from 5.57 to
-3.80 ns and hclk from 3.67 to 2.97 ns on the same database, and meets hclk's and
-clk_rx's limits with their skews. clk_core still misses 3.5 ns by 0.30 ns,
-and clk_link's skew misses by 0.04 ns. clk_link and clk_rx meet their
-insertion limit without the 0.3 ns margin that the budget keeps for
-extraction.
+drives more than about 350 fF. With the review's fixes it meets every
+limit on placed wires at the clock tree stage, clk_core with 0.02 ns to
+spare. The sixth pass routed it (*Sixth pass: the designed clock trees
+routed* in runs/): extracted at ss, clk_core reads 3.52 ns against 5.26 ns
+on release 1.1, hclk 2.54 against 3.57, clk_link 3.66 and clk_rx 3.93, and
+the skews are 0.49, 0.38 and 0.58 ns on the first three. clk_rx's skew
+(0.98 ns) and its root net's slew went with a root inverter that drove
+5.7 mm of wire, which the ``trees`` stage now fans out.
 
-What is left is the fourth cause. The budget closes on clk_core and clk_link
-only when their sinks lie within about 1.8 mm of their pins, so that no
-repeater stands in the path. clk_core's reach 2.76 mm. The clock tree stage
-of the flow still builds the release 1.1 trees, since a distribution that
-misses clk_core would not serve a release, and the distribution has not
-been through timing repair, routing or extraction. The next step is a
-placement that brings clk_core's sinks within reach of its pin (carrier 2 out
-of the north band and the channel, and the FIFO ends of the west macros
-nearer the eastern column), and clk_link's event counters beside the TX
-lane.
+The fourth cause stays. clk_core's sinks lie up to 2.76 mm from its pin,
+and the budget keeps its 0.3 ns margin only with them within about 1.8 mm
+(carrier 2 out of the north band and the channel, the FIFO ends of the west
+macros nearer the eastern column). With this placement clk_core meets its
+limit on placed wires by 0.02 ns and missed it by 0.023 ns once extracted.
+Under the rule of three attempts, the designed distribution is the first
+attempt at the causes of *Clock tree attempts* that changes them at the
+root. The placement is the next.

@@ -54,3 +54,7 @@ tree-d1,RTL 8ea418c,as tree-d0 with trunk buffers at the group corner nearest th
 tree-d2,RTL 8ea418c,leaf buffers under the gate clones and a branch level; clk_core 4.16/1.45 ns,n/a,n/a,n/a,n/a,n/a,n/a,designed_clock_trees.rst
 tree-d3,RTL 8ea418c,the specification's levels (taps of 24 and 400 fF; trunks of 8 and 500 fF); clk_core 3.83/1.17 ns,n/a,n/a,n/a,n/a,n/a,n/a,designed_clock_trees.rst
 tree-d3b,RTL 8ea418c,tree-d3 with the early taps delayed (make tree-trial); clk_core 3.80/0.55 and clk_link 3.99/0.64 ns missed; hclk 2.97/0.52 and clk_rx 3.74/0.43 ns met,n/a,n/a,n/a,n/a,n/a,n/a,designed_clock_trees.rst
+pass6-cts,RTL 8ea418c,designed clock trees and repair (flow 9c91f32); make clock-report on placed wires PASS in g2 and g1 (clk_core 3.481 ns),0.60,0.00,0.055,n/a,n/a,2184116,closure_pass6.rst
+pass6-grt,RTL 8ea418c,global routing and repair; worst setup on the RX lane FIFO read registers behind the detour that the ECO removes,-0.77,-5.14,0.06,0,n/a,2213954,closure_pass6.rst
+pass6-signoff,RTL 8ea418c,ECO (flow 825cf10) and signoff run --record: SIGNOFF FAIL with 28 groups passed; electrical failed on 6 slew pins (clk_rx root net 1.218 ns and scan_mode tree 1.098 ns); clock report on extracted wires: clk_core 3.523 ns and clk_rx skew 0.977 ns missed,0.146,n/a,0.030,0,0,648011,closure_pass6.rst
+tree-7e34bd0,RTL 8ea418c,trees stage with clk_rx's root fanned out and scan_mode's port buffer a buf_16; make clock-report on placed wires PASS in g2 (clk_core 3.498 ns); not routed,n/a,n/a,n/a,n/a,n/a,n/a,closure_pass6.rst

@@ -23,16 +23,25 @@ unless its row names another.
 
 Open are the specification's clock-tree insertion and skew limits, which
 sign-off does not judge. They stand in `signoff/pending` as a project row,
-so `make signoff` exits non-zero on the clock report. The trees are being
-rebuilt toward them for release 1.2. The specification now budgets each
-domain from the kit's stage delays (section Clock trees), and `make
-tree-trial` builds that distribution on the placed database. On placed
-wires before repair it meets hclk (2.97 ns) and clk_rx (3.74 ns, skew
-0.43 ns), but clk_core reaches 3.80 ns and clk_link's skew 0.64 ns
-(`runs/designed_clock_trees.rst`). clk_core's budget needs its sinks within
-1.8 mm of its pin, and they lie up to 2.76 mm away, so the next layout
-changes the placement. The flow's clock tree stage still builds release
-1.1's trees, and nothing of the new distribution has been routed.
+so `make signoff` exits non-zero on the clock report.
+
+Main has moved on from release 1.1 toward release 1.2 and is not released.
+Its clock trees are the designed distribution of the specification's
+section Clock trees, which the `trees` stage builds from the placed sinks
+(gate clones at the leaves, taps, trunks and repeaters from the kit's stage
+delays). The sixth pass routed them on release 1.1's placement
+(`runs/closure_pass6.rst`, not from a clean checkout): sign-off failed only
+on six slew pins, setup was +0.146 ns and hold +0.030 ns, and the extracted
+clock report gave the figures below. Its two faults are fixed in commit
+7e34bd0, whose trees meet every limit on placed wires, but that layout has
+not been routed.
+
+| Clock at ss, g2 | Limits | Release 1.1 | Sixth pass |
+|---|---|---|---|
+| clk_core | 3.5 ns, skew 0.6 ns | 5.26, 1.07 ns | 3.52, 0.49 ns |
+| hclk | 3.5 ns, skew 0.6 ns | 3.57, 0.39 ns | 2.54, 0.38 ns |
+| clk_link | 4.0 ns, skew 0.6 ns | 3.36, 0.46 ns | 3.66, 0.58 ns |
+| clk_rx | 4.0 ns, skew 0.6 ns | 3.89, 0.75 ns | 3.93, 0.98 ns |
 
 ## Targets and results
 
@@ -66,9 +75,9 @@ Both groups passed in the release run, whose records keep no figures of them.
 
 ## Open items and known weaknesses
 
-- The clock trees miss their limits (see the table). Three ways of
-  building the stock trees did no better (`runs/clock_tree_attempts.rst`),
-  and the designed distribution misses clk_core on this placement.
+- The clock trees miss their limits (see the tables). The designed
+  distribution leaves clk_core 0.023 ns over once extracted, since its sinks
+  lie up to 2.76 mm from its pin (`runs/designed_clock_trees.rst`).
 - Setup (+0.082 ns) and hold (+0.003 ns) have little margin.
 - The RX read nets meet only after the ECO's read-net step. Earlier stages
   still see the global router's detour.
@@ -85,7 +94,8 @@ Both groups passed in the release run, whose records keep no figures of them.
 - SRAM figures rest on the kit's typical view and are estimates.
 - The rate switch is measured at the mux output. At the registers the high
   phase is an estimated median of 69 ps shorter at ss.
-- CI took 20 minutes, its aim, at the last check (cd01580).
+- CI took 10 minutes at the last check (a clean clone of 7e34bd0),
+  against the 20 that it aims at.
 
 ## Building and testing
 
@@ -97,11 +107,11 @@ which ends with `signoff run --early` and `scripts/check_floorplan.tcl`.
 every sign-off group in every mode, writes the hand-off views (`make
 handoff`) and runs the checks below. It fails if any part fails.
 
-Stages: `synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`,
-`grt`, `drt`, `eco`, `finish`, `gds`. `make sink-map` lists each clock
-domain's sinks on the placed database, and `make tree-trial` builds and
-reports the designed clock distribution on a copy of it. `make model` runs
-the Murphi models.
+Stages: `synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `trees`,
+`cts`, `grt`, `drt`, `eco`, `finish`, `gds`.
+`make sink-map` lists each clock domain's sinks on the placed database,
+and `make clock-report CLOCK_DB=build/flow/trees.odb` reports the trees on
+placed wires. `make model` runs the Murphi models.
 
 | Target | What it checks | Bad-input test |
 |---|---|---|
@@ -109,6 +119,7 @@ the Murphi models.
 | `make reset-sim` | no control output X or Z after reset | `make test-reset-sim` |
 | `make rate-switch` | shortest clk_link phase at ss, tt and ff | `make test-rate-switch` |
 | `make clock-report` | insertion and skew of every domain | `make test-clock-report` |
+| `make clock-corners` | insertion of every domain at ss, tt and ff | none, a report |
 | `make outline-report` | die, utilization and outline | `make test-outline-report` |
 | `make views-readback` | every hand-off view read back | `make test-views-readback` |
 
