@@ -122,7 +122,11 @@ gives, on placed wires:
     PASS clock trees in g2
 
 A first try fanned out every root with over 1.6 mm of edges, and clk_core
-then reached 3.600 ns. The layout of 7e34bd0 has not been routed.
+then reached 3.600 ns. The ``cts`` stage of 7e34bd0, with its repair, then
+passed in g2 and g1 on placed wires (clk_core 3.481 ns, clk_rx 3.521 ns
+and 0.505 ns, setup met by 0.60 ns and hold by 0.06 ns). Its routing was
+started and not finished in this session, so the layout of 7e34bd0 has
+not been routed.
 
 Not run on this layout
 ----------------------

@@ -58,3 +58,4 @@ pass6-cts,RTL 8ea418c,designed clock trees and repair (flow 9c91f32); make clock
 pass6-grt,RTL 8ea418c,global routing and repair; worst setup on the RX lane FIFO read registers behind the detour that the ECO removes,-0.77,-5.14,0.06,0,n/a,2213954,closure_pass6.rst
 pass6-signoff,RTL 8ea418c,ECO (flow 825cf10) and signoff run --record: SIGNOFF FAIL with 28 groups passed; electrical failed on 6 slew pins (clk_rx root net 1.218 ns and scan_mode tree 1.098 ns); clock report on extracted wires: clk_core 3.523 ns and clk_rx skew 0.977 ns missed,0.146,n/a,0.030,0,0,648011,closure_pass6.rst
 tree-7e34bd0,RTL 8ea418c,trees stage with clk_rx's root fanned out and scan_mode's port buffer a buf_16; make clock-report on placed wires PASS in g2 (clk_core 3.498 ns); not routed,n/a,n/a,n/a,n/a,n/a,n/a,closure_pass6.rst
+7e34bd0-cts,RTL 8ea418c,clock trees of 7e34bd0 and repair: make clock-report on placed wires PASS in g2 and g1 (clk_core 3.481 ns; clk_rx 3.521 ns and 0.505 ns); routing not finished,0.60,0.00,0.06,n/a,n/a,n/a,closure_pass6.rst
