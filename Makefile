@@ -6,8 +6,8 @@ export TMPDIR := /tmp
 .PHONY: ci check-function lint model signoff clean-signoff
 
 # What CI runs on every landing: the function checks on 6 threads beside
-# the flow to placement on its fixed 8, with the function log printed after
-# both have ended; it fails if either fails
+# the flow to scan stitching on its fixed 8, with the function log printed
+# after both have ended; it fails if either fails
 ci:
 	mkdir -p build
 	$(MAKE) check-function THREADS=6 > build/ci-function.log 2>&1 & pid=$$!; \

@@ -51,7 +51,7 @@ Each bus runs with bit 0 at its west end.
      - rmmi_rx1_data[31:0], rmmi_rx1_k[3:0], rmmi_rx1_valid, rmmi_rx1_err,
        rmmi_rx0_data[31:0], rmmi_rx0_k[3:0], rmmi_rx0_valid, rmmi_rx0_err,
        rmmi_tx_data[31:0], rmmi_tx_k[3:0], rmmi_tx_burst, rmmi_tx_rate,
-       phy_rst_n, with the clock pins clk_rx, clk_g2 and clk_g1
+       phy_rst_n, clk_g2, clk_g1, clk_rx
      - 118
    * - north
      - DSP (stream order)
@@ -59,29 +59,29 @@ Each bus runs with bit 0 at its west end.
        s_axis_tkeep[7:0], s_axis_tdest[2:0], s_axis_tlast, s_axis_tvalid,
        s_axis_tready, m_axis_tdata[127:0], m_axis_tkeep[15:0],
        m_axis_tdest[2:0], m_axis_tlast, m_axis_tvalid, m_axis_tready,
-       core_rst_n, with the clock pin clk_core
+       core_rst_n, clk_core
      - 280
    * - north
      - AHB fabric
      - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite,
        ahb_hsize[2:0], ahb_hburst[2:0], ahb_hprot[3:0], ahb_hwdata[31:0],
        ahb_hready, ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp, irq, hresetn,
-       with the clock pin hclk
+       hclk
      - 96
    * - south
      - test pads
      - scan_clk, scan_mode, scan_en, scan_in[7:0], scan_out[7:0]
      - 19
 
-The signal pins keep this order. The five clock pins are placed by the flow
-after global placement, each within its group at the slot nearest the mean x
-of its domain's sinks, and not between two bits of a bus. clk_g1 and clk_g2
-also count the clk_link sinks, which they reach through the link mux. In
-the first full pass this put clk_g2, clk_g1 and clk_rx at the east end of
-the PHY group near 590 um, clk_core at 1,998 um and hclk at 2,477 um
-(*Keep-outs, chains and the first clean global route* in runs/, section
-Keep-outs). The abstract LEF of the hand-off gives the place of each pin in
-the final layout.
+Every pin keeps the order of ``integration/north_edge.v``, clock pins
+included. The north pins stand 5 um apart from x = 13 um, each on the
+nearest met2 track (4.6 or 5.06 um apart), so the east 470 um of the north
+edge carry no pin. Each clock pin stands at the east end of its group,
+behind the group's reset: clk_g2, clk_g1 and clk_rx at 588, 593 and 598 um,
+clk_core at 1,998 um and hclk at 2,477.8 um. The outline, the core and every
+pin are fixed at RTL freeze (``flow/outline.tcl`` and
+``integration/north_edge.v``), so a changed netlist moves none of them, and
+CI holds each pin to its place.
 
 The AHB-Lite slave decodes a 12-bit address and takes word accesses only.
 ahb_hburst and ahb_hprot are accepted and not used.

@@ -13,10 +13,8 @@ Ports
 -----
 
 All pins but the test pins leave on the north edge, in the order of this
-table from west to east. The clock pins are the exception, since each moves
-within its group of pins to the point nearest its sinks (the PHY view in
-``integration/north_edge.v`` gives the placed order). The test pins are on
-the south edge.
+table from west to east, which is also the order of the neighbours' view in
+``integration/north_edge.v``. The test pins are on the south edge.
 
 =======================  ======  =========  ==============================================
 Port                     Dir     Clock      Function
@@ -33,10 +31,10 @@ rmmi_tx_data[31:0]       out     clk_link   TX word
 rmmi_tx_k[3:0]           out     clk_link   K flag per byte
 rmmi_tx_burst            out     clk_link   the word is a frame word
 rmmi_tx_rate             out     clk_link   0 for G1, 1 for G2
-clk_rx                   in                 PHY recovered clock at the selected rate
+phy_rst_n                in      async      PHY-side reset, active low
 clk_g2                   in                 62.4 MHz PHY reference
 clk_g1                   in                 31.2 MHz PHY reference, in phase with clk_g2
-phy_rst_n                in      async      PHY-side reset, active low
+clk_rx                   in                 PHY recovered clock at the selected rate
 trig_data[47:0]          in      clk_core   trigger time (47:24) and message (23:0)
 trig_valid               in      clk_core   trigger handshake
 trig_ready               out     clk_core   trigger handshake
@@ -52,12 +50,12 @@ m_axis_tdest[2:0]        out     clk_core   carrier
 m_axis_tlast             out     clk_core   last beat of the carrier's frame
 m_axis_tvalid            out     clk_core   RX stream handshake
 m_axis_tready            in      clk_core   RX stream handshake
-clk_core                 in                 75 MHz DSP clock
 core_rst_n               in      async      DSP-side reset, active low
+clk_core                 in                 75 MHz DSP clock
 ahb_hsel ... ahb_hresp   in/out  hclk       AHB-Lite slave, 12-bit address
 irq                      out     hclk       interrupt, active high level
-hclk                     in                 50 MHz fabric clock
 hresetn                  in      async      fabric reset, active low
+hclk                     in                 50 MHz fabric clock
 scan_clk                 in                 scan shift clock, 25 MHz
 scan_mode                in      static     test mode, clock roots on scan_clk
 scan_en                  in      scan_clk   scan shift enable

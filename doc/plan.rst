@@ -1374,38 +1374,33 @@ Interface                           Pins    Span on the north edge (um)
 RMMI RX lane 1                      38      0 to 224
 RMMI RX lane 0                      38      224 to 448
 RMMI TX                             38      448 to 672
-clk_rx, clk_g2, clk_g1, phy_rst_n   4       672 to 696
+phy_rst_n, clk_g2, clk_g1, clk_rx   4       672 to 696
 Trigger                             50      696 to 990
 TX stream                           78      990 to 1,450
 RX stream                           150     1,450 to 2,335
-clk_core, core_rst_n                2       2,335 to 2,346
-AHB-Lite, irq, hclk, hresetn        96      2,346 to 2,912
+core_rst_n, clk_core                2       2,335 to 2,346
+AHB-Lite, irq, hresetn, hclk        96      2,346 to 2,912
 Test (south edge)                   19
 Total                               513
 ==================================  ======  ================================
 
 The AHB-Lite group has 93 bus pins. The 494 north pins are spread evenly over
 the core width, 5.9 um apart, which is about 13 met2 tracks a pin. Spans are
-measured from the core's west edge. The layout of release 1.0 falls short of
-this. The placement stage divides the core's whole-micron width by the pin
-count in integer arithmetic, which gives a 5 um step, so the pins stand 4.6
-and 5.06 um apart from 13 to 2,478 um and the east 470 um of the edge stay
-free. The spans in the table shrink by the same factor, 0.84. The PHY's pins
-lie over the west end of the macro rows, above the TX lane and the RX lane
-units. The two stream interfaces lie between 990 and 2,335 um, mostly above
-the macro rows, while the ingress and the merger stand in the eastern region
-from 2,026 um on. Most stream wires therefore run east through the north band,
-the longest about 1,000 um.
+measured from the core's west edge. The layout falls short of this.
+``flow/outline.tcl`` fixes a 5 um step from 13 um, each pin on its nearest
+met2 track, so the pins stand 4.6 and 5.06 um apart from 13 to 2,478 um and
+the east 470 um of the edge stay free. The spans in the table shrink by the
+same factor, 0.84. The PHY's pins lie over the west end of the macro rows,
+above the TX lane and the RX lane units. The two stream interfaces lie
+between 990 and 2,335 um, mostly above the macro rows, while the ingress and
+the merger stand in the eastern region from 2,026 um on. Most stream wires
+therefore run east through the north band, the longest about 1,000 um.
 
-Each clock pin stands within its group (the PHY group, the DSP group and the
-fabric group) at the slot nearest the mean x of its domain's sinks, and not
-between two bits of a bus. The sinks of clk_g1 and clk_g2 include those of
-clk_link. The flow places them after global placement, in the order clk_g2,
-clk_g1, clk_rx, clk_core, hclk, and moves each port buffer and root test mux,
-and the link mux, beside its pin. In the placement at four carriers this put
-clk_g2, clk_g1 and clk_rx at the east end of the PHY group (588 to 598 um),
-clk_core between the TX and RX streams (1,243 um) and hclk at the east end of
-the fabric group (2,478 um).
+Each clock pin stands at the east end of its group, behind the group's
+reset, where the sinks of the netlist at RTL freeze put it: clk_g2, clk_g1
+and clk_rx at 588 to 598 um, clk_core at 1,998 um and hclk at 2,478 um. The
+floorplan places every pin, and the placement stage only moves each port
+buffer and root test mux, and the link mux, beside its pin.
 
 At four carriers the synthesized cells take 0.459 mm2, so the core is
 2,933.9 x 1,466.1 um and the north band 428.8 um deep (*Placement at four

@@ -12,35 +12,35 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
 # Outline
-# The core holds the synthesized cells and the macros at 46%, twice as wide
-# as it is high. The die adds two rows above and below and twice that at the
-# sides, so the die is 2:1 as well. At RTL freeze flow/outline.tcl fixes
-# core_width and core_height.
+# flow/outline.tcl fixes the core at RTL freeze: whole rows and sites, twice
+# as wide as it is high, that held the frozen netlist's cells and the macros
+# at 46%. The die adds two rows above and below and twice that at the sides,
+# so the die is 2:1 as well. The present netlist sets only the utilization.
 set row_height 2.72
 set site_width 0.46
-set utilization 0.46
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-if {[file exists flow/outline.tcl]} {
-    source flow/outline.tcl
-} else {
-    set core_area [expr {$cell_area / $utilization}]
-    set core_height [expr {round(sqrt($core_area / 2) / $row_height) * $row_height}]
-    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-}
+source flow/outline.tcl
 set margin_y [expr {2 * $row_height}]
 set margin_x [expr {round(2 * $margin_y / $site_width) * $site_width}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {2 * $die_height}]
+foreach size [list $die_width $die_height] fixed $outline_die {
+    if {round($size * $dbu) != round($fixed * $dbu)} {
+        error [format "the margins give a die of %.2f x %.2f um around the fixed core, not %.2f x %.2f um" \
+            $die_width $die_height {*}$outline_die]
+    }
+}
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 puts [format "Floorplan: cells and macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: starting utilization %.2f%%" [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
@@ -134,13 +134,17 @@ foreach row [list $lower_row $upper_row] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Pins
-# Every interface leaves on the north edge in the PHY's and the DSP's order,
-# spread evenly on met2 tracks. The clock pins move within their groups once
-# their sinks are placed. The test pins face the ring's test pads on the
-# south edge.
-place_edge [ordered_pins $north_pins] [expr {$die_height - 1.0}] $core_x0 $core_x1
-set south_middle [expr {$die_width / 2}]
-place_edge [ordered_pins $south_pins] 1.0 [expr {$south_middle - 200}] [expr {$south_middle + 200}]
+# Every interface leaves on the north edge in the view's order, which is the
+# PHY's and the DSP's, at the fixed pitch. The test pins face the ring's
+# test pads on the south edge, spread over 400 um around its middle. The
+# pins therefore follow from the outline and the view alone.
+set north [ordered_pins $north_pins]
+set north_end [expr {$north_pin_x + ([llength $north] - 1) * $north_pin_pitch}]
+if {$north_end > $core_x1} { error [format "the north pins reach %.2f um, past the core" $north_end] }
+place_edge $north [expr {$die_height - 1.0}] $north_pin_x $north_pin_pitch
+set south [ordered_pins $south_pins]
+set south_step [expr {400.0 / [llength $south]}]
+place_edge $south 1.0 [expr {$die_width / 2 - 200 + $south_step / 2}] $south_step
 
 # Taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1

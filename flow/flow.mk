@@ -24,7 +24,7 @@ VIEW_FILES := $(foreach sram,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyt
 STAGE_SCRIPTS := flow/common.tcl flow/npc_padding.tcl flow/buffer_tree.tcl $(CONSTRAINTS) $(VIEW_FILES) NUM_CORES=$(NUM_CORES)
 
 .PHONY: views synth floorplan scan pdn place check-placed check-floorplan test-check-floorplan flow-early ci-flow flow-ci synth-units report-placed feed-points \
-    trial-cts picture
+    trial-cts picture floorplan-reference
 
 views:
 	@$(STAGE) views $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef flow/macro_views.tcl \
@@ -39,7 +39,7 @@ synth: views
 	    -- flow/synth.sh "$(RTL_PATHS)"
 
 floorplan: synth
-	@$(STAGE) floorplan $(FLOW_DIR)/floorplan.odb $(STAGE_SCRIPTS) flow/pins.tcl integration/north_edge.v flow/floorplan.tcl $(wildcard flow/outline.tcl) $(FLOW_DIR)/synth.v \
+	@$(STAGE) floorplan $(FLOW_DIR)/floorplan.odb $(STAGE_SCRIPTS) flow/pins.tcl integration/north_edge.v flow/floorplan.tcl flow/outline.tcl $(FLOW_DIR)/synth.v \
 	    -- $(OPENROAD) flow/floorplan.tcl
 
 scan: floorplan
@@ -58,12 +58,19 @@ place: pdn
 check-placed: place
 	cd $(FLOW_ROOT) && $(OPENROAD) flow/check_placed.tcl
 
-check-floorplan: place
-	cd $(FLOW_ROOT) && FLOORPLAN_DB=$(FLOW_DIR)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+# The floorplan check reads the stitched database, which has the chains
+check-floorplan: stitch
+	cd $(FLOW_ROOT) && FLOORPLAN_DB=$(FLOW_DIR)/stitched.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # The checker must fail on each of a few deliberate faults
-test-check-floorplan: place
-	cd $(FLOW_ROOT) && tests/cases/check_floorplan/run.sh $(FLOW_DIR)/placed.odb
+test-check-floorplan: stitch
+	cd $(FLOW_ROOT) && tests/cases/check_floorplan/run.sh $(FLOW_DIR)/stitched.odb $(FLOW_DIR)/placed.odb
+
+# The released die, core and pins that check-floorplan compares with, from
+# the placed database; run only when the outline is changed on purpose
+floorplan-reference: place
+	cd $(FLOW_ROOT) && FLOORPLAN_DB=$(FLOW_DIR)/placed.odb FLOORPLAN_REFERENCE=scripts/floorplan_reference.txt \
+	    $(OPENROAD) scripts/write_floorplan_reference.tcl
 
 report-placed: place
 	cd $(FLOW_ROOT) && $(OPENROAD) flow/report_placed.tcl > $(FLOW_DIR)/placed_timing.txt && cat $(FLOW_DIR)/placed_timing.txt

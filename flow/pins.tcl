@@ -145,18 +145,10 @@ set north_groups [lmap module $edge_view {lmap port [lindex $module 1] {dict get
 set north_pins [concat {*}$north_groups]
 set south_pins {scan_clk scan_mode scan_en scan_in scan_out}
 
-# Clock pins that move within their group, in the order in which they choose
-# their place. The two link references come first, since clk_link has the
-# tightest insertion budget.
+# Clock pins, each with its port buffer and root test mux placed under it
 set clock_pins {clk_g2 clk_g1 clk_rx clk_core hclk}
-set placed_by_flow {}
-foreach module $edge_view {
-    foreach port [lindex $module 1] {
-        if {"placed_by_flow" in [dict get $port attributes]} { lappend placed_by_flow [dict get $port name] }
-    }
-}
-if {[lsort $placed_by_flow] ne [lsort $clock_pins]} {
-    error "integration/north_edge.v marks {$placed_by_flow} as placed_by_flow, but the flow places {$clock_pins}"
+foreach clock $clock_pins {
+    if {$clock ni $north_pins} { error "integration/north_edge.v has no clock pin $clock" }
 }
 
 # The block's pins of each name in this order, bus bits from 0 up
@@ -184,43 +176,10 @@ proc bus_name {bterm} {
     return $name
 }
 
-# North order with each clock pin moved within its group to the place nearest
-# the x given for it in targets (um). A clock pin may stand between any two of
-# its group's signals, but never between two bits of one bus. Pins are spread
-# evenly from x0 to x1, so the place of each slot is known in advance.
-proc north_order {targets x0 x1} {
-    global north_groups clock_pins
-    set step [expr {($x1 - $x0) / [llength [ordered_pins [concat {*}$north_groups]]]}]
-    set order {}
-    foreach group $north_groups {
-        set start [llength $order]
-        set pins [ordered_pins [lmap name $group {if {$name in $clock_pins} continue; set name}]]
-        foreach clock $clock_pins {
-            if {$clock ni $group} continue
-            set target [dict get $targets $clock]
-            set index -1
-            for {set slot 0} {$slot <= [llength $pins]} {incr slot} {
-                if {$slot > 0 && $slot < [llength $pins] &&
-                    [bus_name [lindex $pins $slot-1]] eq [bus_name [lindex $pins $slot]]} continue
-                set distance [expr {abs($x0 + ($start + $slot + 0.5) * $step - $target)}]
-                if {$index < 0 || $distance < $best} {
-                    set index $slot
-                    set best $distance
-                }
-            }
-            set pins [linsert $pins $index [ordered_pins $clock]]
-        }
-        lappend order {*}$pins
-    }
-    return $order
-}
-
-# Pins evenly spread from x0 to x1 along one edge, each on a met2 track
-proc place_edge {pins y x0 x1} {
+# Pins one step apart along an edge from x on, each on its nearest met2 track
+proc place_edge {pins y x step} {
     set track_offset 0.23
     set track_pitch 0.46
-    set step [expr {($x1 - $x0) / [llength $pins]}]
-    set x [expr {$x0 + $step / 2}]
     foreach bterm $pins {
         set track [expr {round(($x - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
         place_pin -pin_name [$bterm getName] -layer met2 -location [list $track $y] -pin_size {0.28 2.0} \

@@ -103,37 +103,30 @@ dict for {wrapper registers} $read_registers {
 }
 
 # Clock pins
-# Each clock pin moves within its group of the pin order to the place nearest
-# the mean x of its domain's sinks, which are placed now. clk_g1 and clk_g2
-# also count the clk_link sinks, which they reach through the link mux. The
-# port buffer and the root test mux follow the pin, so that the tree starts
-# there, and the link mux stands beside the clk_g1 and clk_g2 buffers that
-# feed it. The signal pins shift by at most a few slots.
+# The pins stay where the floorplan put them. The port buffer and the root
+# test mux stand under each pin, so that the tree starts there, and the link
+# mux stands beside the clk_g1 and clk_g2 buffers that feed it. The mean x
+# of each domain's sinks is printed beside its pin, since a changed netlist
+# can move the sinks away from the fixed pins. clk_g1 and clk_g2 also count
+# the clk_link sinks, which they reach through the link mux.
 set core [$block getCoreArea]
-set die [$block getDieArea]
-set targets [dict create]
 foreach clock $clock_pins {
     set port [$block findBTerm $clock]
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set sinks [clock_sinks [$port getNet]]
     set total 0.0
     foreach sink $sinks {
         set total [expr {$total + [lindex [$sink getAvgXY] 1]}]
     }
-    dict set targets $clock [expr {$total / [llength $sinks] / $dbu}]
-    puts [format "Clock pin %s: %d sinks, mean x %.1f um" $clock [llength $sinks] [dict get $targets $clock]]
-}
-place_edge [north_order $targets [expr {[$core xMin] / $dbu}] [expr {[$core xMax] / $dbu}]] \
-    [expr {[$die yMax] / $dbu - 1.0}] [expr {[$core xMin] / $dbu}] [expr {[$core xMax] / $dbu}]
-foreach clock $clock_pins {
-    set box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    puts [format "Clock pin %s at x %.1f um, %d sinks with mean x %.1f um" \
+        $clock [expr {$x / $dbu}] [llength $sinks] [expr {$total / [llength $sinks] / $dbu}]]
     set y [expr {[$core yMax] - round(10.0 * $dbu)}]
-    set port_buffer [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+    set port_buffer [[lindex [[$port getNet] getITerms] 0] getInst]
     foreach inst [list $port_buffer [$block findInst u_${clock}_mux/u_mux] [$block findInst u_${clock}_mux/u_inv]] {
         $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
         $inst setPlacementStatus PLACED
     }
-    puts [format "Clock pin %s at x %.1f um" $clock [expr {$x / $dbu}]]
 }
 
 # Link mux beside the reference clock pins

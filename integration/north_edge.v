@@ -6,9 +6,8 @@
 // are the neighbour's own. Resets are inputs on both sides, since the chip's
 // reset controller drives them.
 
-// A placed_by_flow port is a clock pin. The flow moves it within its module's
-// group to the slot nearest its domain's sinks, never inside a bus, so its
-// place is known only from the block's LEF. Every other port keeps its order.
+// Each clock pin stands at the east end of its module's group, next to the
+// reset, which is the slot nearest its domain's sinks in the frozen layout.
 
 (* blackbox *)
 module mphy_rmmi (
@@ -30,16 +29,13 @@ module mphy_rmmi (
   input  wire         rmmi_tx_burst,
   input  wire         rmmi_tx_rate,
 
-  // Clocks and reset
-  (* placed_by_flow *)
-  output wire         clk_rx,
-  (* placed_by_flow *)
-  output wire         clk_g2,
-  (* placed_by_flow *)
-  output wire         clk_g1,
+  // Reset and clocks
   // The PHY must take this reset too, because the block cuts a TX frame
   // at phy_rst_n without an abort word.
-  input  wire         phy_rst_n
+  input  wire         phy_rst_n,
+  output wire         clk_g2,
+  output wire         clk_g1,
+  output wire         clk_rx
 );
 endmodule
 
@@ -66,10 +62,9 @@ module dsp_stream (
   input  wire         m_axis_tvalid,
   output wire         m_axis_tready,
 
-  // Clock and reset
-  (* placed_by_flow *)
-  output wire         clk_core,
-  input  wire         core_rst_n
+  // Reset and clock
+  input  wire         core_rst_n,
+  output wire         clk_core
 );
 endmodule
 
@@ -92,9 +87,8 @@ module fabric_ahb (
   // Interrupt
   input  wire         irq,
 
-  // Clock and reset
-  (* placed_by_flow *)
-  output wire         hclk,
-  input  wire         hresetn
+  // Reset and clock
+  input  wire         hresetn,
+  output wire         hclk
 );
 endmodule

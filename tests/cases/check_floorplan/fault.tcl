@@ -8,6 +8,28 @@ foreach inst [$block getInsts] {
 }
 set macro [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] 0]
 
+# The scan input that a net feeds straight or through buffers, and the flop
+# that drives a net
+proc scan_load {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+            if {[$iterm isInputSignal] && [regexp {__buf_} [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return ""
+}
+proc flop_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "Q" && [[$iterm getInst] findITerm SCD] ne "NULL"} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 switch $::env(FAULT) {
     rotated_macro {
         $macro setPlacementStatus PLACED
@@ -95,6 +117,83 @@ switch $::env(FAULT) {
                 break
             }
         }
+    }
+    die_wider {
+        set die [$block getDieArea]
+        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 460}] [$die yMax]]
+    }
+    core_lower {
+        set core [$block getCoreArea]
+        $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - 2720}]]
+    }
+    pin_moved {
+        # One met2 track east, which keeps the order
+        set pin [lindex [[$block findBTerm ahb_hsel] getBPins] 0]
+        set box [lindex [$pin getBoxes] 0]
+        set layer [$box getTechLayer]
+        set place [list [expr {[$box xMin] + 460}] [$box yMin] [expr {[$box xMax] + 460}] [$box yMax]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $pin $layer {*}$place
+    }
+    chain_broken - flop_off_chain {
+        # A flop fed straight from the flop before it on its chain, and for
+        # flop_off_chain one that feeds a scan input itself
+        set found ""
+        foreach inst [$block getInsts] {
+            set scan_in [$inst findITerm SCD]
+            if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} continue
+            if {[flop_driver [$scan_in getNet]] eq ""} continue
+            set next [scan_load [[$inst findITerm Q] getNet]]
+            if {$::env(FAULT) eq "flop_off_chain" && $next eq ""} continue
+            set found $inst
+            break
+        }
+        if {$found eq ""} { error "no flop follows a flop straight" }
+        set previous_net [$scan_in getNet]
+        $scan_in disconnect
+        if {$::env(FAULT) eq "flop_off_chain"} {
+            $next disconnect
+            $next connect $previous_net
+        }
+        puts "Fault: [$inst getName] taken off its chain"
+    }
+    lockup_missing {
+        set latch ""
+        foreach inst [$block getInsts] {
+            if {[string match scan_lockup_* [$inst getName]]} { set latch $inst }
+        }
+        if {$latch eq ""} { error "no lockup latch" }
+        set input [[$latch findITerm D] getNet]
+        set output [[$latch findITerm Q] getNet]
+        odb::dbInst_destroy $latch
+        foreach iterm [$output getITerms] {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    falling_moved {
+        # A falling-edge flop taken out of its place and put behind the first
+        # flop of chain 7
+        set falling ""
+        foreach inst [$block getInsts] {
+            if {[$inst findITerm CLK_N] ne "NULL" && [$inst findITerm SCD] ne "NULL"} { set falling $inst }
+        }
+        if {$falling eq ""} { error "no falling-edge scan flop" }
+        set scan_in [$falling findITerm SCD]
+        set previous_net [$scan_in getNet]
+        set next [scan_load [[$falling findITerm Q] getNet]]
+        if {$next eq ""} { error "[$falling getName] feeds no scan input" }
+        $next disconnect
+        $next connect $previous_net
+        set port_buffer [[lindex [[[$block findBTerm "scan_in\[7\]"] getNet] getITerms] 0] getInst]
+        set first [[scan_load [[$port_buffer findITerm X] getNet]] getInst]
+        set second [scan_load [[$first findITerm Q] getNet]]
+        if {$second eq ""} { error "[$first getName] feeds no scan input" }
+        $scan_in disconnect
+        $scan_in connect [[$first findITerm Q] getNet]
+        $second disconnect
+        $second connect [[$falling findITerm Q] getNet]
+        puts "Fault: [$falling getName] behind [$first getName]"
     }
     default {
         error "unknown fault $::env(FAULT)"
