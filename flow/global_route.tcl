@@ -47,7 +47,11 @@ set_false_path -hold -from [get_clocks {clk_g1 clk_g2}] -to [get_clocks clk_link
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks {clk_g1 clk_g2}]
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
+# The first route may leave RX lane read nets over in the gcell row that
+# holds a lower macro's top edge, which the router gives no vertical
+# capacity. The incremental routes keep them, as the first route does, for
+# the detailed router and the ECO's read-net step.
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/congestion_repair.rpt
 
 # Antennas
 # Each repair round costs a detailed route later, so the margin is generous.
@@ -67,7 +71,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -max_utilization 70 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_diodes.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/congestion_diodes.rpt
 check_antennas
 
 estimate_parasitics -global_routing
