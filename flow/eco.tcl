@@ -60,7 +60,7 @@ set locations [dict create]
 foreach inst [$block getInsts] { dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
 set touched [dict create]
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # Design rules and setup on extracted wires
 # The antenna diodes of the last routing rounds and the extracted wires put
@@ -194,7 +194,7 @@ foreach name [dict keys $touched] {
     }
 }
 puts "ECO: $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route \

@@ -204,7 +204,7 @@ proc close_diode_gaps {} {
 }
 close_diode_gaps
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # Step 1: a buffer over the pin for far loads
 set buffered 0
@@ -249,7 +249,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 puts "ECO: $buffered outputs buffered over their pins, $touched nets routed again"
 
 # Step 2: straight guides for detoured output nets

@@ -36,9 +36,13 @@ puts "GRT: timing after global routing"
 report_clock_timing
 
 # Repair on routed wires
-# Cells that repair adds or moves are routed again incrementally.
+# Cells that repair adds or moves are routed again incrementally. The first
+# route may leave RX lane read nets over in the gcell row that holds a lower
+# macro's top edge, which the router gives no vertical capacity. Every
+# incremental route keeps such overflow, as the first route does, for the
+# detailed router and the ECO's read-net step.
 source flow/npc_padding.tcl
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -max_utilization 70 -verbose
 # As after the trees, hold between the link roots and clk_link stays out
@@ -47,10 +51,6 @@ set_false_path -hold -from [get_clocks {clk_g1 clk_g2}] -to [get_clocks clk_link
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks {clk_g1 clk_g2}]
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20 -verbose
 detailed_placement
-# The first route may leave RX lane read nets over in the gcell row that
-# holds a lower macro's top edge, which the router gives no vertical
-# capacity. The incremental routes keep them, as the first route does, for
-# the detailed router and the ECO's read-net step.
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/congestion_repair.rpt
 
 # Antennas
@@ -67,7 +67,7 @@ check_antennas
 estimate_parasitics -global_routing
 puts "GRT: timing with the diodes"
 report_clock_timing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -max_utilization 70 -verbose
 detailed_placement
