@@ -109,6 +109,50 @@ foreach inst $scan_clock_cells { $inst setDoNotTouch 1 }
 puts "ECO: [llength $scan_clock] scan clock nets and [llength $scan_clock_cells] cells driving them kept from repair"
 
 repair_design -slew_margin 20 -cap_margin 10
+
+# Loads near the slew limit on extracted wires
+# Repair finds a load over its margin on the extracted wires but judges its
+# fix on its own estimate (EST-0027). On the first full run of the designed
+# trees it so left 87 pins between 0.8 and 1.14 ns after the second round,
+# and sign-off read the control FIFO's din0[11] at 1.026 ns behind a buf_2 on
+# 100 fF, which placement estimates put at 0.68 ns. The driver of each load
+# over 80% of the limit takes the next drives of its cell, while the load
+# still reads over that on the extracted wires.
+set_max_transition 0.8 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set report [sta::redirect_string_end]
+source constraints/environment.sdc
+set near_limit {}
+foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+0\.800\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+        lappend near_limit $name
+    } elseif {[string match "*VIOLATED*" $line]} {
+        error "ECO: unread slew check line '$line'"
+    }
+}
+set upsized {}
+foreach name $near_limit {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch]} continue
+    if {![regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} [[$inst getMaster] getName] -> base drive]} continue
+    set sizes {}
+    foreach lib_cell [get_lib_cells */${base}_*] {
+        if {[regexp "^${base}_(\\d+)\$" [get_name $lib_cell] -> size] && $size > $drive} { lappend sizes $size }
+    }
+    foreach size [lsort -integer -unique $sizes] {
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) < 0.8} break
+        replace_cell $cell ${base}_$size
+        dict set upsized [get_full_name $cell] ${base}_$size
+    }
+}
+puts "ECO: [llength $near_limit] pins over 0.8 ns on extracted wires, [dict size $upsized] drivers upsized"
+
 if {$round == 1} {
     repair_timing -setup -setup_margin 0.05 -max_utilization 70 -verbose
 }
