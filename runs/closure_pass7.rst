@@ -1,0 +1,77 @@
+Seventh pass: the designed clock trees from synthesis
+=====================================================
+
+The seventh pass ran the flow of c3344f8 (RTL 8ea418c, the designed clock
+trees of 7e34bd0) from synthesis to GDS in an empty build folder, 8 threads,
+and then ``signoff run --record``. It is the first run of the ``trees``
+stage on a placement of its own, and its figures became runs/signoff.csv
+for the next layout. The mended RTL and the fixed outline of that layout
+then ran the same flow (a clean clone of 39dc54d), which stopped in global
+routing.
+
+Sign-off of c3344f8
+-------------------
+
+Sign-off failed on one pin, with 28 groups passed (``runs/signoff_pass7.txt``):
+
+.. code-block:: text
+
+    FAIL  electrical   25 of 28 items passed
+            fail slew/g2/ss_100C_1v60: 1 pins over; worst u_ctl_fifo/g_256.g_macro[0].u_sram/u_macro/din0[11] 1.026 ns (at most 1)
+    PASS  slack        78 of 78 items passed
+    figures: ... cell_area_um2=6.4836e+05 wire_length_um=3.9735e+06 power_mw=84.217
+             setup_slack_ns=0.18582 hold_slack_ns=0.006154
+
+The pin's driver is wire18274, a buf_2 that the ECO's first round put on
+the write data net and that legalization left 500 um from the pin, with
+100 fF of load. The same pin read:
+
+.. code-block:: text
+
+    placement estimate (ECO's last repair passes)    0.678 ns
+    ECO's own extraction after its first round       1.065 ns
+    sign-off, ss at maximum RC                       1.026 ns
+
+The ECO's second round reads that extraction, and its repair_design found
+29 slew violations there and mended 22 nets, not this one. Repair on
+extracted wires finds a load over its margin but judges each fix on its own
+estimate (EST-0027, wire load models), so 87 pins still stood between 0.8
+and 1.14 ns on the ECO's extraction. The ECO now upsizes the driver of each
+load over 0.8 ns on the extracted wires (d6d5eb0), one drive at a time, while
+the load still reads over 0.8 ns. Run on that round's database alone, the
+step upsized 16 drivers for 62 pins, and din0[11] fell to 0.62 ns behind a
+buf_4. The other pins share a driver, or their driver is the largest of its
+cell or a scan clock cell, which the ECO keeps.
+
+Global routing of the mended RTL
+--------------------------------
+
+With the clock pins at their frozen places from the start, global placement
+put the cells differently, and the first global route kept 49 overflows
+that 100 rounds did not clear, all on five read nets of RX lane 0 in the
+gcell row over the macro's top edge:
+
+.. code-block:: text
+
+    met2            551890        201804           36.57%             0 /  1 /  5
+    met3            503485        126088           25.04%             1 /  0 / 15
+    met4            315793         48244           15.28%             0 /  1 / 29
+    violation type: Vertical congestion
+        srcs: net:u_rx0_fifo/g_macro\[0\].u_sram/dout1\[18\]
+        comment: capacity:0 usage:1 overflow:1
+    [ERROR GRT-0232] Routing congestion too high.
+
+The first route allows congestion and leaves it to the detailed router, but
+repair_design after it stopped on the same overflow, in the incremental
+route that it updates. Every incremental route in the global route and ECO
+stages now allows it too (b5c0500 for the ends, 10451f2 for the starts, which
+repair_design follows), as the first route does. Those read nets are the ones that the ECO's read-net step
+routes straight.
+
+On that layout's clock tree stage, the clock report on placed wires gave
+clk_core 3.828 ns and 0.602 ns, and clk_rx a skew of 0.700 ns, against
+3.481 ns and 0.505 ns on 7e34bd0, whose clock pins had moved to their sinks
+after placement.
+
+Not run on this pass: the project's own checks (``make handoff`` and the
+rest), and the extracted clock report.
