@@ -49,6 +49,7 @@ model:
 -include flow/handoff.mk
 -include scripts/sims.mk
 -include scripts/rate_switch.mk
+-include scripts/rx_throughput.mk
 -include scripts/views_readback.mk
 
 # Everything from a clean checkout: the flow to GDS, every sign-off group in
