@@ -247,8 +247,9 @@ Found during design
        was lost, an entry already sent showed at the head, and its trigger
        was sent again. Found by the TX lane unit bench.
      - medium
-     - Each queue entry keeps the lap bit of its write, and the head is shown
-       only when that bit matches the read pointer's.
+     - The crossed write pointer passes one more register, and the lane sees
+       no head from the edge on which the reset's request is synchronized.
+       The read pointer's crossing to clk_core is treated the same.
      - ``test=reset_core``, with trigger traffic up to each reset and a
        trigger taken in the first cycle after it.
    * - D4
@@ -257,7 +258,8 @@ Found during design
        Found by the read protocol model.
      - medium
      - The hold lasts until the latest failed deadline plus one READ_TIMEOUT,
-       and two intervals of the reset value after hresetn.
+       and two intervals of the reset value after hresetn, counted from the
+       reset whatever READ_TIMEOUT is set to or fails in that time.
      - ``test=reads`` and ``test=reset_hclk``.
 
 

@@ -257,8 +257,8 @@ does the following (*lokrum_dlc interface*, section Resets).
      - rmmi_tx_burst is low, rmmi_tx_rate is 0 and clk_link runs from
        clk_g1. A TX frame is cut without an abort word. Each RX stream frame
        that is partly delivered ends with an abort beat (tkeep 0x0000, tlast
-       high). trig_ready can stay high for up to 3 clk_core cycles after
-       phy_rst_n falls (4 when a synchronizer stage resolves late), and a
+       high). trig_ready can stay high for up to 2 clk_core cycles after
+       phy_rst_n falls (3 when a synchronizer stage resolves late), and a
        trigger taken then is lost.
      - TX sample FIFO, control FIFO, trigger queue, RX lane FIFOs, response
        FIFO, and register writes waiting in the control framer. The frame

@@ -181,7 +181,7 @@ reached or is due within 64 ticks, so a stream of triggers less than 64 ticks
 apart holds a rate change until its first gap.
 
 trig_ready is low while the queue is full and while core_rst_n is low. After
-phy_rst_n falls it goes low within 3 clk_core cycles, or 4 when a synchronizer
+phy_rst_n falls it goes low within 2 clk_core cycles, or 3 when a synchronizer
 stage resolves late, since the reset takes that long to reach the clk_core
 side. Note that a trigger taken in those cycles is lost with the rest of the
 queue. After a reset of either side, trig_ready stays low until both sides of
@@ -390,7 +390,7 @@ phy_rst_n
   frame that is partly delivered ends with an abort beat. A frame on the TX
   lane is cut without an abort word, since the PHY is reset by the same pin.
   TRIG_LATE and TX_ABORTS return to zero. trig_ready can still be high for up
-  to 3 clk_core cycles after phy_rst_n falls (4 when a synchronizer stage
+  to 2 clk_core cycles after phy_rst_n falls (3 when a synchronizer stage
   resolves late), and a trigger taken then is lost
   (section Trigger stream). After the reset the timer starts again from its
   epoch, and the lane starts at G1 and then follows CTRL.RATE, which the reset

@@ -394,15 +394,14 @@ Lead time
 ^^^^^^^^^
 
 A trigger is in the queue from the clk_core edge that takes it. The write
-pointer then passes the two stages of a clk_link synchronizer, and the lane
-sees the trigger at the head from the second stage's edge on. That edge comes
-at most two clk_link cycles after the trigger was taken, or three when a stage
-resolves late, which is at most 6 ticks at G1 and 3 ticks at G2. Unit runs
-measured up to 4 ticks at G1 and 2 at G2 from the clk_core edge to the edge
-from which the head was seen.
+pointer then passes the two stages of a clk_link synchronizer and one more
+register, and the lane sees the trigger at the head from that register's edge
+on. That edge comes at most three clk_link cycles after the trigger was
+taken, or four when a stage resolves late, which is at most 8 ticks at G1 and
+4 ticks at G2.
 
 A trigger keeps the bound only if the lane sees it by its match. The lead time
-is set to 10 ticks (160.3 ns), which leaves 4 ticks over the 6 of G1. A
+is set to 10 ticks (160.3 ns), which leaves 2 ticks over the 8 of G1. A
 trigger taken on trig_* at least 10 ticks before its match edge keeps the
 bound. A trigger taken later leaves as soon as it is seen, and is counted late
 if its L is above 5.
@@ -412,7 +411,7 @@ head of the queue (section Rate change). The CTRL.RATE request passes two
 clk_link synchronizer stages, and the lane checks the queue one cycle later at
 the earliest, more than two clk_link cycles after the end of the write's data
 phase. A trigger taken at least 10 ticks before the end of that data phase is
-seen at most 6 ticks later. It is then at the head, or behind an earlier
+seen at most 8 ticks later. It is then at the head, or behind an earlier
 trigger, when the handover first checks the queue. The lead time before a
 rate change is therefore also 10 ticks. A trigger taken later may find that
 the handover has passed its select, and then waits until the lane runs again.
@@ -676,7 +675,9 @@ After a failure READ_HOLD is set and RF_READ is refused for the time that
 latest deadline among the reads that failed and ends the hold one
 READ_TIMEOUT after it. A failure during a hold does not shorten it. After
 hresetn the deadlines of earlier reads are lost, and the hold then lasts two
-READ_TIMEOUT intervals of the reset value, 2048 cycles.
+READ_TIMEOUT intervals of the reset value, 2048 cycles, counted from the
+reset. A READ_TIMEOUT write or a failure in that time does not end it
+earlier.
 
 With this rule a response that reaches the scoreboard less than two
 READ_TIMEOUT intervals after its read was accepted is either taken by its
@@ -824,6 +825,16 @@ Note that a side can open within three cycles of its clock after the far
 side's reset asserts, before it can know of it. It then closes and flushes at
 once. wr_free or rd_frames may be meaningless in those cycles, and anything
 written or read in them is discarded.
+
+A reset also clears its side's pointers at once, and a cleared pointer
+reaches the far side through its two synchronizer stages as early as the
+request does. No side may act on such a pointer before it closes. The SRAM
+FIFOs register the synchronized count and pointer twice more before rd_frames
+and wr_free use them, so both stay meaningful until the side has closed, also
+when the request's stages resolve late and the pointer's early. The trigger
+queue registers each synchronized pointer once more and ignores it from the
+edge on which the far request is synchronized (the bridge's a_far_reset and
+b_far_reset), one edge before the side closes.
 
 
 Event counters
@@ -1202,11 +1213,12 @@ Writing the model settled these points, which the RTL follows.
   first frame word is loaded 8 cycles later.
 * TRIG_LATE uses the rate of rmmi_tx_rate, which is the rate of the clk_link
   edges whenever a trigger word can be chosen.
-* The trigger queue stores the top pointer bit with each entry and shows the
-  head only when it matches the read pointer's.
-* trig_ready is low while the queue's write side is closed or flushing. A
-  trigger taken in the clk_core cycles before the write side learns of a
-  phy_rst_n is lost with the rest of the queue.
+* The trigger queue shows no head from the edge on which a core reset's
+  request is synchronized, and the write pointer reaches the head check one
+  edge after that at the earliest.
+* trig_ready is low while the queue's write side is closed or flushing, and
+  from the edge on which a phy_rst_n request is synchronized. A trigger taken
+  in the clk_core cycles before that is lost with the rest of the queue.
 
 Each counterexample below became a test of the TX lane's unit bench. That
 bench runs the lane with the link clock, the timer, the trigger queue and both
@@ -1286,11 +1298,12 @@ case at the ports.
        control frame after the reset must follow the last one before it,
        except frames that were still in the FIFO.
      - ``test=reset_hclk``, with a register-write frame in flight.
-   * - Found by the unit bench, not the model. Without the lap check, a core
-       reset while the lane reads the queue lets the moving write pointer
-       show an old entry at the head, and a trigger that was already sent
-       goes out again.
-     - Each entry keeps its lap bit.
+   * - Found by the unit bench, not the model. A core reset while the lane
+       reads the queue lets the cleared write pointer show an old or an
+       unwritten entry at the head, and a trigger that was already sent, or
+       one that was never taken, goes out.
+     - The crossed pointer passes one more register, and the head is hidden
+       from the synchronized request on.
      - Resets. core_rst_n alone for 5 to 60 ns at random times with triggers,
        payload and control frames flowing, at G1 and G2, with a trigger
        waiting on trig_* so that it is taken in the first cycle after the

@@ -215,7 +215,7 @@ module dlc_ahb_regs #(
       rate_select <= 1'b0;
       irq_enable <= '0;
       lane_map <= 8'hAA;
-      read_timeout <= 16'h0400;
+      read_timeout <= dlc_pkg::READ_TIMEOUT_RESET;
       rf_address <= '0;
     end else if (write_access) begin
       case (access_index)

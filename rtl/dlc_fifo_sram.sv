@@ -55,8 +55,10 @@ module dlc_fifo_sram #(
     .b_rst_n(rd_rst_n),
     .a_open(wr_open),
     .a_flush(wr_flush),
+    .a_far_reset(),
     .b_open(rd_open),
-    .b_flush(rd_flush)
+    .b_flush(rd_flush),
+    .b_far_reset()
   );
 
   // Write pointers

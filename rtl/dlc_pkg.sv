@@ -30,4 +30,7 @@ package dlc_pkg;
   // Link timer
   localparam int TIMER_BITS = 24;
 
+  // Register reset values
+  localparam logic [15:0] READ_TIMEOUT_RESET = 16'h0400;
+
 endpackage

@@ -6,7 +6,8 @@
 // the link side fails every outstanding read and holds new requests until the
 // latest deadline among the failed reads and one more READ_TIMEOUT have
 // passed, so that a late or stale response is dropped instead of being taken
-// by a later read.
+// by a later read. After reset, requests are held for two intervals of
+// READ_TIMEOUT's reset value.
 module dlc_read_scoreboard (
   input  logic        clk,
   input  logic        rst_n,
@@ -121,7 +122,8 @@ module dlc_read_scoreboard (
   logic [16:0] oldest_deadline;
 
   // Hold state
-  logic hold_fresh;
+  logic failure_hold;
+  logic reset_hold;
   logic hold_to_deadline;
   logic [16:0] hold_deadline;
   logic [1:0] hold_cause;
@@ -262,20 +264,18 @@ module dlc_read_scoreboard (
     end
   end
 
-  // Hold
-  // A hold first waits for hold_deadline (the latest deadline of the failed
-  // reads, or now when none failed) and then for one READ_TIMEOUT. After
-  // reset it waits two READ_TIMEOUT intervals, since the deadlines of reads
-  // from before the reset are lost.
+  // Hold after a failure
+  // The hold first waits for hold_deadline (the latest deadline of the failed
+  // reads, or now when none failed) and then for one READ_TIMEOUT.
   logic hold_start;
   logic [16:0] hold_target;
   logic hold_keep;
 
-  assign hold_start = hold_fresh | fail | accept_fails;
+  assign hold_start = fail | accept_fails;
 
   always_comb begin
     hold_target = stamp;
-    if (hold_fresh || (accept_fails && !fail)) begin
+    if (accept_fails && !fail) begin
       hold_target = deadline_new;
     end else if (read_req) begin
       hold_target = latest_with_new;
@@ -284,36 +284,51 @@ module dlc_read_scoreboard (
     end
   end
 
-  assign hold_keep = read_hold & hold_to_deadline & ~reached(hold_deadline, hold_target);
+  assign hold_keep = failure_hold & hold_to_deadline & ~reached(hold_deadline, hold_target);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_fresh <= 1'b1;
-      read_hold <= 1'b1;
-      hold_to_deadline <= 1'b1;
+      failure_hold <= 1'b0;
+      hold_to_deadline <= 1'b0;
       hold_deadline <= '0;
       hold_cause <= CAUSE_LINK;
     end else begin
-      hold_fresh <= 1'b0;
       if (fail) begin
         hold_cause <= fail_cause;
       end
       if (hold_start) begin
-        read_hold <= 1'b1;
+        failure_hold <= 1'b1;
         if (!hold_keep) begin
           hold_to_deadline <= 1'b1;
           hold_deadline <= hold_target;
         end
-      end else if (read_hold && reached(hold_deadline, stamp)) begin
+      end else if (failure_hold && reached(hold_deadline, stamp)) begin
         if (hold_to_deadline) begin
           hold_to_deadline <= 1'b0;
           hold_deadline <= deadline_new;
         end else begin
-          read_hold <= 1'b0;
+          failure_hold <= 1'b0;
         end
       end
     end
   end
+
+  // Hold after reset
+  // The deadlines of reads from before the reset are lost, so the hold lasts
+  // two intervals of READ_TIMEOUT's reset value, counted by the time stamp
+  // from reset. A READ_TIMEOUT write or a failure in that time leaves its end
+  // where it is.
+  localparam logic [16:0] RESET_HOLD_END = 17'(2 * dlc_pkg::READ_TIMEOUT_RESET);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else if (stamp == RESET_HOLD_END) begin
+      reset_hold <= 1'b0;
+    end
+  end
+
+  assign read_hold = failure_hold | reset_hold;
 
   // Counters
   always_ff @(posedge clk or negedge rst_n) begin

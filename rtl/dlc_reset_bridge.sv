@@ -4,6 +4,8 @@
 // that acknowledge, so even a reset shorter than a far-side cycle is seen, and
 // the far side never sees a foreign reset assert asynchronously. Each side
 // opens only when its own handshake is done and the far side reports the same.
+// a_far_reset and b_far_reset show the synchronized far request one cycle
+// before the side closes, for state that crosses with only two stages.
 module dlc_reset_bridge (
   input  logic a_clk,
   input  logic a_rst_n,
@@ -11,8 +13,10 @@ module dlc_reset_bridge (
   input  logic b_rst_n,
   output logic a_open,
   output logic a_flush,
+  output logic a_far_reset,
   output logic b_open,
-  output logic b_flush
+  output logic b_flush,
+  output logic b_far_reset
 );
 
   // A side that is reset again during its handshake may take the far side's
@@ -69,6 +73,8 @@ module dlc_reset_bridge (
     end
   end
 
+  assign a_far_reset = a_far_request;
+
   // Side b
   dlc_sync u_b_acknowledge (
     .clk(b_clk),
@@ -104,5 +110,7 @@ module dlc_reset_bridge (
       b_open <= ~b_far_request & (b_open | (~b_request & ~b_acknowledge & b_far_done));
     end
   end
+
+  assign b_far_reset = b_far_request;
 
 endmodule

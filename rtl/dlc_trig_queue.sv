@@ -3,6 +3,12 @@
 // pointer crosses to the other side as a Gray code, so an entry is read only
 // after it has been stable for two clk_link edges. A reset of either side is
 // carried to the other by dlc_reset_bridge and empties the queue.
+//
+// A reset clears its side's pointer at once, and the cleared code would reach
+// the far side through two stages as early as the carried reset does. Each
+// crossed pointer therefore passes one more register, and each side stops
+// using it as soon as the far request is synchronized, so neither side acts on
+// a pointer that a reset of the other side has moved.
 module dlc_trig_queue (
   input  logic        clk_core,
   input  logic        core_rst_n,
@@ -20,8 +26,10 @@ module dlc_trig_queue (
 
   logic core_open;
   logic core_flush;
+  logic core_far_reset;
   logic link_open;
   logic link_flush;
+  logic link_far_reset;
 
   dlc_reset_bridge u_reset_bridge (
     .a_clk(clk_core),
@@ -30,12 +38,13 @@ module dlc_trig_queue (
     .b_rst_n(link_rst_n),
     .a_open(core_open),
     .a_flush(core_flush),
+    .a_far_reset(core_far_reset),
     .b_open(link_open),
-    .b_flush(link_flush)
+    .b_flush(link_flush),
+    .b_far_reset(link_far_reset)
   );
 
   logic [47:0] entry [8];
-  logic [7:0] entry_lap;
   logic [3:0] write_pointer;
   logic [3:0] write_gray;
   logic [3:0] read_pointer;
@@ -43,6 +52,7 @@ module dlc_trig_queue (
 
   // Write side
   logic [3:0] read_gray_core;
+  logic [3:0] read_gray_seen;
   logic [3:0] write_pointer_next;
   logic full;
   logic push;
@@ -54,8 +64,16 @@ module dlc_trig_queue (
     .q(read_gray_core)
   );
 
-  assign full = write_gray == {~read_gray_core[3:2], read_gray_core[1:0]};
-  assign trig_ready = core_open && !core_flush && !full;
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_gray_seen <= '0;
+    end else begin
+      read_gray_seen <= read_gray_core;
+    end
+  end
+
+  assign full = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
+  assign trig_ready = core_open && !core_flush && !core_far_reset && !full;
   assign push = trig_valid && trig_ready;
   assign write_pointer_next = write_pointer + 4'd1;
 
@@ -72,20 +90,15 @@ module dlc_trig_queue (
     end
   end
 
-  // Each entry keeps the top pointer bit of its write, its lap. A core reset
-  // moves the write pointer back to 0 while the link side still reads, and the
-  // synchronized Gray code may then show a value that was never written. The
-  // lap check keeps such a value from reaching an entry that was already sent,
-  // whose lap is always the other one.
   always_ff @(posedge clk_core) begin
     if (push) begin
       entry[write_pointer[2:0]] <= trig_data;
-      entry_lap[write_pointer[2:0]] <= write_pointer[3];
     end
   end
 
   // Read side
   logic [3:0] write_gray_link;
+  logic [3:0] write_gray_seen;
   logic [3:0] read_pointer_next;
   logic head_written;
 
@@ -96,8 +109,16 @@ module dlc_trig_queue (
     .q(write_gray_link)
   );
 
-  assign head_written = read_gray != write_gray_link && entry_lap[read_pointer[2:0]] == read_pointer[3];
-  assign head_valid = link_open && !link_flush && head_written;
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      write_gray_seen <= '0;
+    end else begin
+      write_gray_seen <= write_gray_link;
+    end
+  end
+
+  assign head_written = read_gray != write_gray_seen;
+  assign head_valid = link_open && !link_flush && !link_far_reset && head_written;
   assign head_time = entry[read_pointer[2:0]][47:24];
   assign head_message = entry[read_pointer[2:0]][23:0];
   assign read_pointer_next = read_pointer + 4'd1;

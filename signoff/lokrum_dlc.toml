@@ -277,5 +277,5 @@ reason = "the rate request and its status are single bits, and the lane map is w
 # Trigger entries
 [[crossing]]
 scheme = "qualified"
-from = ["u_trig_queue.entry", "u_trig_queue.entry_lap"]
+from = ["u_trig_queue.entry"]
 reason = "an entry is read on clk_link only after the synchronized write pointer has passed it, and is held until the read pointer returns"
