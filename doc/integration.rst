@@ -145,7 +145,9 @@ source latency. We therefore time the block with their edges aligned at its
 pins, and the synchronizer paths between the two references are timed as
 synchronous paths. Skew between the two pins comes out of their margin.
 Both references must run at either rate, because the link timer counts
-clk_g2 also at G1 and the mux hands over between them.
+clk_g2 also at G1 and the mux hands over between them. clk_rx may stop while
+phy_rst_n is low. The clk_rx domain leaves its reset on the second clk_rx
+edge after phy_rst_n has risen.
 
 clk_link is built in ``dlc_link_clock`` from the clk_g1 and clk_g2 input
 buffers, ahead of their root test muxes, and runs from clk_g1 after
@@ -189,8 +191,9 @@ idle with rmmi_tx_burst low, and trigger words until the clock switches.
 While the trigger at the head of the queue has been reached or is due
 within 64 ticks, it waits. It then passes the select to the mux on a
 clk_link edge S. Before S the request takes two or three clk_link cycles
-through its synchronizer and at least one drain cycle. Counted in clk_g2
-periods (ticks) from S, the ports show the following.
+through its synchronizer. With no trigger due, the drain then takes one or
+two clk_link cycles (two when a register write's header has just left).
+Counted in clk_g2 periods (ticks) from S, the ports show the following.
 
 =====================================================  ==============  ==============
 Event at the ports                                     G1 to G2        G2 to G1
@@ -257,7 +260,7 @@ does the following (*lokrum_dlc interface*, section Resets).
      - rmmi_tx_burst is low, rmmi_tx_rate is 0 and clk_link runs from
        clk_g1. A TX frame is cut without an abort word. Each RX stream frame
        that is partly delivered ends with an abort beat (tkeep 0x0000, tlast
-       high). trig_ready can stay high for up to 2 clk_core cycles after
+       high). trig_ready can be high for up to 2 clk_core cycles after
        phy_rst_n falls (3 when a synchronizer stage resolves late), and a
        trigger taken then is lost.
      - TX sample FIFO, control FIFO, trigger queue, RX lane FIFOs, response

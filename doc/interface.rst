@@ -104,13 +104,15 @@ carrier holds 32 samples, and tlast comes with the beat that brings the
 The following are format errors, counted in TX_FORMAT_ERRORS.
 
 * A beat with tdest at or above NUM_CARRIERS or with another tkeep value is
-  dropped.
+  dropped. It is counted on its own wherever it falls, also inside a frame or
+  a discard, and its tlast has no effect.
 * tlast before the 32nd sample drops the carrier's partial frame.
 * A 32nd sample without tlast, or a beat that would pass 32 samples, drops
   the partial frame and every beat of that carrier up to and including the
   next tlast, which may be that beat's own.
 
-Each case counts once. The beats dropped after it are not counted.
+Each case counts once. The well-formed beats that a discard drops are not
+counted.
 
 s_axis_tready comes from a register. It is low during core reset and in the
 first cycle after its release, and otherwise only while the beat at the head
@@ -181,11 +183,12 @@ reached or is due within 64 ticks, so a stream of triggers less than 64 ticks
 apart holds a rate change until its first gap.
 
 trig_ready is low while the queue is full and while core_rst_n is low. After
-phy_rst_n falls it goes low within 2 clk_core cycles, or 3 when a synchronizer
-stage resolves late, since the reset takes that long to reach the clk_core
-side. Note that a trigger taken in those cycles is lost with the rest of the
-queue. After a reset of either side, trig_ready stays low until both sides of
-the queue have reopened (*lokrum_dlc specification*, section Carried resets).
+phy_rst_n falls it can be high for up to 2 clk_core cycles, or 3 when a
+synchronizer stage resolves late, since the reset takes that long to reach the
+clk_core side. Note that a trigger taken in those cycles is lost with the
+rest of the queue. After a reset of either side, trig_ready stays low until
+both sides of the queue have reopened (*lokrum_dlc specification*, section
+Carried resets).
 
 
 RMMI lanes
@@ -212,11 +215,13 @@ RXn_DROPS when any of its words has rmmi_rxN_err high, when a word inside it
 has a K flag set, when its length field is not 24, when its carrier is at or
 above NUM_CARRIERS, or when LANE_MAP does not map its carrier to this lane.
 A start word inside a frame ends that frame, which is dropped and counted,
-and starts the next frame. A frame that finds its lane FIFO closed or too
-full at its header is dropped whole and counted in RXn_OVERFLOWS, and so is a
-read response on lane 0 that finds the response FIFO closed or too full (in
-RX0_OVERFLOWS). A read response frame on lane 1 is dropped and counted in
-RESPONSES_LANE1.
+and starts the next frame. A frame whose header passes these checks but finds
+its lane FIFO closed or too full is dropped whole and counted in
+RXn_OVERFLOWS, and so is a read response on lane 0 whose header has
+rmmi_rx0_err low and finds the response FIFO closed or too full (in
+RX0_OVERFLOWS). A read response on lane 1 is dropped at its header and
+counted in RESPONSES_LANE1, or in RX1_DROPS when that header has rmmi_rx1_err
+high.
 
 
 Registers
@@ -224,9 +229,9 @@ Registers
 
 All registers are 32 bits wide and take word accesses only (ahb_hsize = 2).
 Every access completes with zero wait states. A sub-word access gets the
-two-cycle ERROR response and has no effect. An access to an
-address that holds no register reads zero, ignores writes and gets an OKAY
-response. Unlisted bits read zero.
+two-cycle ERROR response and has no effect at any address, also one that
+holds no register. A word access to an address that holds no register reads
+zero, ignores writes and gets an OKAY response. Unlisted bits read zero.
 
 =======  ==================  ======  ===========  ===============================================
 Offset   Name                Access  Reset        Contents
@@ -259,6 +264,9 @@ Offset   Name                Access  Reset        Contents
 0x070    READ_ORDER_ERRORS   RO      0            responses with the wrong tag
 =======  ==================  ======  ===========  ===============================================
 
+LANE_MAP stores bits 7:0 in every build, and the bits at and above
+NUM_CARRIERS have no effect.
+
 Counters are 16 bits wide and wrap. Each counts in the clock domain of its
 events and is reset with that domain. A counter read from hclk lags its
 events by up to four hclk cycles and returns a value that the counter held.
@@ -271,9 +279,9 @@ Bits   Name         Meaning
 =====  ===========  ===================================================
 0      RATE         rate on the link now (rmmi_tx_rate, synchronized)
 1      HANDOVER     CTRL.RATE differs from STATUS.RATE
-2      CTL_FULL     the control FIFO cannot take a register-write frame
+2      CTL_FULL     an RF_WRITE would be refused
 3      READ_HOLD    read requests are refused (scoreboard recovery)
-8:4    OUTSTANDING  reads sent and not yet answered (0 to 16)
+8:4    OUTSTANDING  reads accepted whose result is not yet queued (0 to 16)
 13:9   RESULTS      results waiting in the read result queue (0 to 16)
 =====  ===========  ===================================================
 
@@ -283,7 +291,10 @@ IRQ_STATUS
 Each bit is set by its event and cleared by writing 1. An event in the same
 cycle as the clearing write leaves the bit set. irq is a register and follows
 IRQ_STATUS and IRQ_ENABLE one hclk cycle later. A counter of another clock
-domain that keeps its value over hresetn sets no bit after the reset.
+domain that keeps its value over hresetn sets no bit after the reset. A reset
+of the counter's own domain returns it to zero and may set its bit. A read
+result enters the queue in the first cycle in which STATUS.RESULTS counts it,
+which is the cycle of the READ_DONE and READ_ERROR events.
 
 =====  ===========  ===================================================
 Bit    Name         Set when
@@ -308,6 +319,7 @@ wait in the control framer, and for RF_READ also when outstanding reads and
 queued results together number 16, or while READ_HOLD is set. The decision
 is taken in the address phase. Frames leave in the order of the writes. Tags
 count up by one for each accepted read, modulo 16, from 0 after hresetn.
+RF_WRITE and RF_READ read zero.
 
 Read results
 ~~~~~~~~~~~~
@@ -326,7 +338,7 @@ Bits   Name     READ_STATUS contents
 
 Reading READ_DATA returns the head result's data (zero for a failed read)
 and removes it. A read of READ_DATA with an empty queue returns zero and
-changes nothing.
+changes nothing, and READ_STATUS reads zero while the queue is empty.
 
 A response is checked against the oldest outstanding read. When its tag
 matches, that read completes with the response data. A read fails when its
@@ -334,10 +346,15 @@ timeout passes without a response (CAUSE 1), when a response carries another
 tag (CAUSE 2, and the response is dropped), or when the link side is reset
 (CAUSE 3). After any failure all outstanding reads fail with the same cause,
 READ_HOLD is set, and each response that arrives is dropped and counted in
-RESPONSES_DROPPED. The hold lasts until the latest deadline among the failed
-reads has passed and then one more READ_TIMEOUT interval. When no read
-failed, as after a link-side reset with none outstanding, it lasts one
-READ_TIMEOUT interval. A failure during a hold does not shorten it. A late,
+RESPONSES_DROPPED. The hold lasts until the latest deadline among the reads
+accepted since no read was outstanding has passed, completed reads included,
+and then for one more READ_TIMEOUT interval, at the value in force when that
+deadline passes. For example, with READ_TIMEOUT at 1024 for read A and then
+at 300 for read B, A completing and B failing on a wrong tag, the hold ends
+300 cycles after A's deadline. After a link-side reset the hold ends one
+READ_TIMEOUT after the end of the FIFO flush (a few hclk cycles after
+phy_rst_n rises, once clk_rx runs) or after the latest deadline, whichever is
+later. A failure during the hold can only move the deadline later. A late,
 lost or stale response is therefore not paired with a later read, as long as
 each response arrives within two READ_TIMEOUT intervals of its request.
 READ_TIMEOUT must therefore be set above the longest round trip. A response
@@ -375,9 +392,11 @@ hresetn
   lost. The response FIFO is emptied. CTRL.RATE returns to G1, so a link at G2
   hands over to G1 by the normal rate change. After hresetn the scoreboard
   holds read requests for two READ_TIMEOUT intervals of the reset value (2048
-  hclk cycles), so that a response to a read from before the reset is
-  dropped. ahb_hreadyout is low during the reset and rises at the third hclk
-  edge after hresetn rises.
+  hclk cycles), whatever READ_TIMEOUT is written to in that time, so that a
+  response to a read from before the reset is dropped. LANE_MAP returns to
+  0xAA, with the outcome of a LANE_MAP write while RX frames flow (section
+  Requests that meet). ahb_hreadyout is low during the reset and rises at the
+  third hclk edge after hresetn rises.
 
 phy_rst_n
   Resets the link timer, the link clock mux (to clk_g1), the TX lane and both
@@ -389,13 +408,12 @@ phy_rst_n
   with CAUSE 3 and READ_HOLD is set as after any failure. Each RX stream
   frame that is partly delivered ends with an abort beat. A frame on the TX
   lane is cut without an abort word, since the PHY is reset by the same pin.
-  TRIG_LATE and TX_ABORTS return to zero. trig_ready can still be high for up
-  to 2 clk_core cycles after phy_rst_n falls (3 when a synchronizer stage
-  resolves late), and a trigger taken then is lost
-  (section Trigger stream). After the reset the timer starts again from its
-  epoch, and the lane starts at G1 and then follows CTRL.RATE, which the reset
-  does not change. With CTRL.RATE at 1 the link therefore hands over to G2 by
-  a normal rate change.
+  TRIG_LATE and TX_ABORTS return to zero. trig_ready can be high for up to 2
+  clk_core cycles after phy_rst_n falls (3 when a synchronizer stage resolves
+  late), and a trigger taken then is lost (section Trigger stream). After the
+  reset the timer starts again from its epoch, and the lane starts at G1 and
+  then follows CTRL.RATE, which the reset does not change. With CTRL.RATE at
+  1 the link therefore hands over to G2 by a normal rate change.
 
 
 Requests that meet
@@ -445,5 +463,8 @@ CTRL.RATE written during a handover             the link ends at the last value 
                                                 handover with no change, and a later write
                                                 is taken after the handover
 LANE_MAP written while RX frames flow           not allowed. Frames of a remapped carrier
-                                                may be dropped as wrong-lane frames
+                                                may be dropped as wrong-lane frames, and
+                                                its frames still in the other lane's FIFO
+                                                may reach the stream after newer ones
+                                                from its new lane
 ==============================================  =============================================

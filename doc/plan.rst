@@ -52,7 +52,9 @@ A control frame header holds the frame type in bits 23:20, a read tag in bits
 header, the register address and the data. A read request (type 2) is two
 words: the header with its tag and the register address. The transceiver
 answers a read with a response frame: a header with the echoed tag in bits 3:0
-(bits 23:4 zero), then the data word.
+(bits 23:4 zero), then the data word. The header bits that are given here as
+zero (data header bits 20:16, response header bits 23:4) are ignored on
+receive.
 
 A trigger word carries the 24-bit trigger message in bits 23:0. The abort
 word has zero in bits 23:0. Payload words and the second and third words of
@@ -128,7 +130,8 @@ behind a stalled head beat.
 A beat whose tdest is at or above NUM_CARRIERS, or whose tkeep is neither
 0xFF nor 0x0F, is taken into the buffer like any other. When it reaches the
 head it leaves in one cycle without reaching an assembler, and
-``format_error`` pulses in the next cycle.
+``format_error`` pulses in the next cycle. This holds wherever the beat falls,
+also inside a frame or a discard, and its tlast has no effect.
 
 Carrier assembler
 ~~~~~~~~~~~~~~~~~
@@ -453,23 +456,28 @@ and payload words are ignored.
 The unit is always outside a frame, in a data frame or in a response. The
 table gives the outcome of each case and the counter that counts it.
 
-==============================================  ===================================  ===============
-Case                                            Outcome                              Counter
-==============================================  ===================================  ===============
-Data header that passes every check             frame written and committed          none
-Data header with rmmi_rxN_err high              frame dropped                        RXn_DROPS
-Length field (bits 7:0) not 24                  frame dropped                        RXn_DROPS
-Carrier (bits 23:21) at or above NUM_CARRIERS   frame dropped                        RXn_DROPS
-LANE_MAP maps the carrier to the other lane     frame dropped                        RXn_DROPS
-Lane FIFO closed or without room at the header  frame dropped whole                  RXn_OVERFLOWS
-Word in a frame with rmmi_rxN_err or a K flag   frame dropped, a data frame rewound  RXn_DROPS
-Response header on lane 0                       response written when complete       none
-Response on lane 0, response FIFO without room  response dropped                     RX0_OVERFLOWS
-Response header on lane 1                       response dropped                     RESPONSES_LANE1
-Response header with rmmi_rxN_err high          response dropped                     RXn_DROPS
-Far side of the FIFO reset during the frame     frame abandoned                      none
-Other word outside a frame                      ignored                              none
-==============================================  ===================================  ===============
+======================================================  ===================================  ===============
+Case                                                    Outcome                              Counter
+======================================================  ===================================  ===============
+Data header that passes every check                     frame written and committed          none
+Data header with rmmi_rxN_err high                      frame dropped                        RXn_DROPS
+Length field (bits 7:0) not 24                          frame dropped                        RXn_DROPS
+Carrier (bits 23:21) at or above NUM_CARRIERS           frame dropped                        RXn_DROPS
+LANE_MAP maps the carrier to the other lane             frame dropped                        RXn_DROPS
+Header checks passed, lane FIFO closed or without room  frame dropped whole                  RXn_OVERFLOWS
+Word in a frame with rmmi_rxN_err or a K flag           frame dropped, a data frame rewound  RXn_DROPS
+Response header on lane 0                               response written when complete       none
+Response on lane 0, response FIFO without room          response dropped                     RX0_OVERFLOWS
+Response header on lane 1, rmmi_rx1_err low             response dropped                     RESPONSES_LANE1
+Response header with rmmi_rxN_err high                  response dropped                     RXn_DROPS
+Far side of the FIFO reset during the frame             frame abandoned                      none
+Other word outside a frame                              ignored                              none
+======================================================  ===================================  ===============
+
+The header checks come before the room check, so a data header that fails a
+check counts in RXn_DROPS also when the lane FIFO is full or closed. For
+example, a lane-1 header in the first clk_rx cycles after phy_rst_n rises,
+while the lane's copy of LANE_MAP still reads 0, counts in RX1_DROPS.
 
 A start word that cuts a frame is checked as a header in the same cycle, so
 that it can start the next frame at once. When it is dropped itself, that
@@ -538,7 +546,9 @@ later the sequence number is compared with the carrier's expected value. A
 mismatch counts once in RXn_SEQ_ERRORS, and in either case the expected value
 becomes the received number plus 1 (modulo 256). The expected values are 0
 after core_rst_n and are not changed by a flush, so the check also covers
-frames lost to a reset of the PHY side.
+frames lost to a reset of the PHY side. Each unpacker keeps its own expected
+value for each carrier, so the first frame of a carrier that has moved to the
+other lane is compared with that lane's value.
 
 Payload words 3j+1, 3j+2 and 3j+3 of a frame form beat j (j from 0 to 7).
 Sample i of the beat is bits 95-24i down to 72-24i of the 96 bits that the
@@ -672,9 +682,10 @@ an entry, fails at once and extends the hold as a read that failed.
 
 After a failure READ_HOLD is set and RF_READ is refused for the time that
 *lokrum_dlc interface*, section Read results, gives. The scoreboard keeps the
-latest deadline among the reads that failed and ends the hold one
-READ_TIMEOUT after it. A failure during a hold does not shorten it. After
-hresetn the deadlines of earlier reads are lost, and the hold then lasts two
+latest deadline among the reads accepted since no read was outstanding,
+completed ones included, and ends the hold one READ_TIMEOUT after it. A
+failure during a hold can only move that deadline later. After hresetn the
+deadlines of earlier reads are lost, and the hold then lasts two
 READ_TIMEOUT intervals of the reset value, 2048 cycles, counted from the
 reset. A READ_TIMEOUT write or a failure in that time does not end it
 earlier.
@@ -1014,11 +1025,13 @@ first edge that can load a frame word            S + 18          S + 27 or 28
 ===============================================  ==============  ==============
 
 Before S, the request takes two or three clk_link cycles through its
-synchronizer and at least one drain cycle. The old clock delivers two more
-edges after S, on which the lane loads idle. The PHY therefore does not
-sample a frozen frame word. The new clock's first high phase starts only
-after the old one's last low phase has begun. rmmi_tx_rate then holds its
-new value for 8 cycles with rmmi_tx_burst low before the first frame word.
+synchronizer. With no trigger due, the drain then takes one or two clk_link
+cycles (two when a register write's header has just left). The old clock
+delivers two more edges after S, on which the lane loads idle. The PHY
+therefore does not sample a frozen frame word. The new clock's first high
+phase starts only after the old one's last low phase has begun. rmmi_tx_rate
+then holds its new value for 8 cycles with rmmi_tx_burst low before the first
+frame word.
 The unit runs measured 18 ticks for G1 to G2 and 27 or 28 for G2 to G1.
 
 
@@ -1512,11 +1525,12 @@ together 124.8 Mwords/s. A 32-bit read port at 75 MHz reads 75 Mwords/s, and
 one port cannot take both lanes. Each lane FIFO therefore has its own
 unpacker, which gives 2 x 75 = 150 Mwords/s, 1.20 times what each lane
 needs. A lane brings 2.496 Mframes/s of 8 beats each. The merger must
-therefore move 2 x 2.496 x 8 = 39.9 Mbeats/s, and it can move 75. With both
-lanes carrying payload, the RX stream delivers 2 x 1,333 = 2,666 samples per
-1,000 clk_rx cycles. A unit run with both lanes saturated at G2 for 3,750
-clk_rx cycles and m_axis_tready high delivered exactly that, no frame
-overflowed, and neither lane FIFO held more than 33 rows.
+therefore move 2 x 2.496 x 8 = 39.9 Mbeats/s, and it can move 75. Two full
+lanes carry 2 x 32 samples in every 25 clk_rx cycles, which is 2,560 samples
+per 1,000 clk_rx cycles and 2 x 1,333 = 2,666 per 1,000 payload words of
+each lane. In a unit run with both lanes saturated at G2 for 3,750 clk_rx
+cycles and m_axis_tready high, no frame overflowed and neither lane FIFO held
+more than 33 rows.
 
 The control framer writes one word per hclk cycle, 50 Mwords/s, while the
 AHB bus can bring one request per cycle. A burst of requests is therefore
