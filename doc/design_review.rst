@@ -33,8 +33,9 @@ First review
      - Each carrier is mapped to one lane. Each lane FIFO has its own
        unpacker, read every cycle, and the merger interleaves whole beats.
      - ``test=rx_saturate``, with both lanes saturated at G2 for 3,000
-       clk_rx cycles, rx_payload_samples_per_kcycle at least 2666 and the
-       overflow counters at 0.
+       payload words each, rx_payload_samples_per_kcycle at least 2666 and
+       the overflow counters at 0. ``make test-rx-throughput`` shows the
+       figure below 2666 with m_axis_tready high in 25% of cycles.
    * - R2
      - Four triggers with one time behind a three-word control frame. The
        fourth leaves six cycles after its match. A trigger due during a rate
