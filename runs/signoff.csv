@@ -1,5 +1,5 @@
 name,figure,value
-lokrum_dlc,bench_rx_payload_samples_per_kcycle,2754
+lokrum_dlc,bench_rx_payload_samples_per_kcycle,2666
 lokrum_dlc,bench_trigger_latency_max_cycles,3
 lokrum_dlc,bench_tx_lane_words_per_kcycle,1000
 lokrum_dlc,bench_tx_payload_samples_per_kcycle,1333
