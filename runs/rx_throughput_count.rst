@@ -101,3 +101,12 @@ Not checked
 ``make test-rx-throughput`` builds the testbench on the kit's own cell and
 SRAM models, not on the models that sign-off writes. The slowed copies were
 not run in gatesim.
+
+On the mended RTL of 7631cbf (the read hold and the trigger queue), with the
+same testbench, the sign-off bench gives 2666 and ``make test-rx-throughput``
+prints:
+
+::
+
+    PASS line_rate: rx_payload_samples_per_kcycle 2666, BENCH PASS
+    PASS ready_25: rx_payload_samples_per_kcycle 1642, below 2666
