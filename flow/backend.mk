@@ -32,7 +32,7 @@ sink-map: place
 	cd $(FLOW_ROOT) && $(OPENROAD) flow/sink_map.tcl | sed -n '/^Die/,$$p'
 
 grt: cts
-	@$(STAGE) grt $(FLOW_DIR)/grt.odb $(STAGE_SCRIPTS) flow/global_route.tcl flow/report_timing.tcl $(FLOW_DIR)/cts.odb \
+	@$(STAGE) grt $(FLOW_DIR)/grt.odb $(STAGE_SCRIPTS) flow/global_route.tcl flow/read_nets.tcl flow/report_timing.tcl $(FLOW_DIR)/cts.odb \
 	    -- $(OPENROAD) flow/global_route.tcl
 
 drt: grt
@@ -43,7 +43,7 @@ drt: grt
 # the hold endpoints that routing left, from slack on extracted wires with
 # one corner loaded at a time
 eco: drt
-	@$(STAGE) eco $(FLOW_DIR)/eco.odb $(STAGE_SCRIPTS) flow/eco.sh flow/eco_dout.tcl flow/eco_extract.tcl flow/eco_slack.tcl flow/eco.tcl \
+	@$(STAGE) eco $(FLOW_DIR)/eco.odb $(STAGE_SCRIPTS) flow/eco.sh flow/eco_dout.tcl flow/read_nets.tcl flow/eco_extract.tcl flow/eco_slack.tcl flow/eco.tcl \
 	    constraints/g1.sdc constraints/shift.sdc $(FLOW_DIR)/routed.odb \
 	    -- env NUM_CORES=$(NUM_CORES) flow/eco.sh
 

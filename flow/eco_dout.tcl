@@ -22,44 +22,11 @@
 # A net with more than four loads, antenna diodes aside, is left as it is,
 # and the log names it.
 source flow/common.tcl
+source flow/read_nets.tcl
 read_db $flow_dir/routed.odb
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
-
-# Top-edge outputs of the macros: {iterm loads} pairs
-proc top_outputs {} {
-    set outputs {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set top [[$inst getBBox] yMax]
-        foreach iterm [$inst getITerms] {
-            if {![string match dout* [[$iterm getMTerm] getName]]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [[$iterm getBBox] yMax] != $top} continue
-            # Antenna diodes count as loads for the guides, not for the limit
-            set loads {}
-            set gates 0
-            foreach other [$net getITerms] {
-                if {$other eq $iterm} continue
-                lappend loads $other
-                if {![string match *__diode_* [[[$other getInst] getMaster] getName]]} { incr gates }
-            }
-            if {!$gates || $gates > 4} {
-                puts "ECO: [$net getName] has $gates loads, left"
-                continue
-            }
-            lappend outputs $iterm $loads
-        }
-    }
-    return $outputs
-}
-proc centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Step 0: buffer chains off the macros' outputs, and one tie cell a load
 # The edits run before the global router's incremental mode, whose
@@ -253,34 +220,17 @@ global_route -end_incremental -allow_congestion
 puts "ECO: $buffered outputs buffered over their pins, $touched nets routed again"
 
 # Step 2: straight guides for detoured output nets
-set grid [$block getGCellGrid]
-set xs [$grid getGridX]
-set ys [$grid getGridY]
-# Index of the gcell column or row that holds a coordinate
-proc cell_index {coords v} {
-    return [expr {max([lsearch -bisect -integer $coords $v], 0)}]
-}
-# Box of the gcells from (cx0, cy0) to (cx1, cy1); the last ones end at the die's edge
-proc cell_box {cx0 cy0 cx1 cy1} {
-    global xs ys die
-    set x1 [expr {$cx1 + 1 < [llength $xs] ? [lindex $xs [expr {$cx1 + 1}]] : [$die xMax]}]
-    set y1 [expr {$cy1 + 1 < [llength $ys] ? [lindex $ys [expr {$cy1 + 1}]] : [$die yMax]}]
-    return [odb::new_Rect [lindex $xs $cx0] [lindex $ys $cy0] $x1 $y1]
-}
-set layer [dict create]
-foreach name {li1 met1 met2 met3 met4} { dict set layer $name [$tech findLayer $name] }
+read_net_grid
 set rerouted 0
 foreach {iterm loads} [top_outputs] {
     set net [$iterm getNet]
     lassign [centre $iterm] px py
-    set points {}
     set gx0 $px
     set gy0 $py
     set gx1 $px
     set gy1 $py
     foreach load $loads {
         lassign [centre $load] lx ly
-        lappend points $lx $ly
         set gx0 [expr {min($gx0, $lx)}]
         set gy0 [expr {min($gy0, $ly)}]
         set gx1 [expr {max($gx1, $lx)}]
@@ -299,23 +249,7 @@ foreach {iterm loads} [top_outputs] {
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    # Up on met4 from the pin's gcell to the highest load's row, across on
-    # met3 in each load's row, down to li1 at each load
-    set pcx [cell_index $xs $px]
-    set pcy [cell_index $ys $py]
-    set top $pcy
-    foreach {lx ly} $points { set top [expr {max($top, [cell_index $ys $ly])}] }
-    odb::dbGuide_create $net [dict get $layer met4] [dict get $layer met3] [cell_box $pcx $pcy $pcx $top] 0
-    set cells [dict create]
-    foreach {lx ly} $points { dict set cells [list [cell_index $xs $lx] [cell_index $ys $ly]] 1 }
-    foreach cell [dict keys $cells] {
-        lassign $cell lcx lcy
-        odb::dbGuide_create $net [dict get $layer met3] [dict get $layer met4] \
-            [cell_box [expr {min($pcx, $lcx)}] $lcy [expr {max($pcx, $lcx)}] $lcy] 0
-        odb::dbGuide_create $net [dict get $layer met2] [dict get $layer met3] [cell_box $lcx $lcy $lcx $lcy] 0
-        odb::dbGuide_create $net [dict get $layer met1] [dict get $layer met2] [cell_box $lcx $lcy $lcx $lcy] 0
-        odb::dbGuide_create $net [dict get $layer li1] [dict get $layer met1] [cell_box $lcx $lcy $lcx $lcy] 0
-    }
+    straight_guides $iterm $loads
     incr rerouted
     puts [format "ECO: %s guides span %.1f um against %.1f um for the box of pin and %d loads with diodes" \
         [$net getName] [expr {$length / $dbu}] [expr {$direct / $dbu}] [llength $loads]]

@@ -1,6 +1,7 @@
 # Global routing, incremental repair and antenna repair
 source flow/common.tcl
 source flow/report_timing.tcl
+source flow/read_nets.tcl
 read_db $flow_dir/cts.odb
 
 # Constraints against the built trees, with the reference registers chosen
@@ -27,6 +28,20 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
+
+# Read nets of the macros' top edges
+# The router leaves these nets its only overflow, in the gcell row over a
+# macro's top edge, and the repair and antenna steps after the first route
+# stop on any overflow that remains (GRT-0232, five RX lane 0 read nets on
+# the mended RTL). They stay out of global routing as special nets and get
+# straight guides at the end of the stage, as the ECO gives them.
+set read_nets {}
+foreach {iterm loads} [top_outputs] {
+    set net [$iterm getNet]
+    $net setSpecial
+    lappend read_nets $net
+}
+puts "GRT: [llength $read_nets] read nets kept out of global routing"
 
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $flow_dir/congestion.rpt -verbose -allow_congestion
@@ -73,6 +88,18 @@ repair_timing -setup -setup_margin 0.05 -max_utilization 70 -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/congestion_diodes.rpt
 check_antennas
+
+# Straight guides for the read nets
+foreach net $read_nets { $net clearSpecial }
+read_net_grid
+set guided 0
+foreach {iterm loads} [top_outputs] {
+    if {[$iterm getNet] ni $read_nets} continue
+    straight_guides $iterm $loads
+    incr guided
+}
+if {$guided != [llength $read_nets]} { error "GRT: $guided of [llength $read_nets] read nets given straight guides" }
+puts "GRT: $guided read nets given straight guides"
 
 estimate_parasitics -global_routing
 puts "GRT: timing after repair"
