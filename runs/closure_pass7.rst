@@ -68,6 +68,33 @@ stages now allows it too (b5c0500 for the ends, 10451f2 for the starts, which
 repair_design follows), as the first route does. Those read nets are the ones that the ECO's read-net step
 routes straight.
 
+Allowing the overflow did not carry the stage further. repair_design then
+passed, but the antenna repair spent ten minutes adding nets round the
+overflow (getCongestionNets under updateDirtyRoutes) and stopped with
+GRT-0232, also inside an incremental session that allows congestion (a
+trial on the first route of the same database). The router's model is
+what fails: the ECO's read-net step has routed these nets straight up on
+met4 since the fifth pass. The global route stage now keeps the macros'
+192 top-edge read nets out of the router as special nets, and gives them
+the ECO's straight guides at its end (05f5e53, procedures shared in
+flow/read_nets.tcl). On the same tree-stage database:
+
+.. code-block:: text
+
+    GRT: 192 read nets kept out of global routing
+    Total          1902524        553493           29.09%             0 /  0 /  0
+    GRT: 192 read nets given straight guides
+    setup slack clk_core  1.236 ns     hold 0.038 ns
+    setup slack clk_link  0.689 ns     hold 0.113 ns
+    setup slack clk_rx    1.043 ns     hold 0.039 ns
+    setup slack hclk      0.208 ns     hold 0.088 ns
+    grt: done in 287 s
+
+The stage took 287 s against 703 s on c3344f8, whose repair had strung
+buffers along the read nets' detours. The ECO's read-net step, run alone on
+c3344f8's routed database after the procedures moved, gave the same 64
+straight guides as before.
+
 On that layout's clock tree stage, the clock report on placed wires gave
 clk_core 3.828 ns and 0.602 ns, and clk_rx a skew of 0.700 ns, against
 3.481 ns and 0.505 ns on 7e34bd0, whose clock pins had moved to their sinks
