@@ -51,11 +51,9 @@ puts "GRT: timing after global routing"
 report_clock_timing
 
 # Repair on routed wires
-# Cells that repair adds or moves are routed again incrementally. The first
-# route may leave RX lane read nets over in the gcell row that holds a lower
-# macro's top edge, which the router gives no vertical capacity. Every
-# incremental route keeps such overflow, as the first route does, for the
-# detailed router and the ECO's read-net step.
+# Cells that repair adds or moves are routed again incrementally. Every
+# incremental route keeps any overflow that the first route leaves, as the
+# first route does, for the detailed router.
 source flow/npc_padding.tcl
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 20 -cap_margin 20
