@@ -62,3 +62,4 @@ tree-7e34bd0,RTL 8ea418c,trees stage with clk_rx's root fanned out and scan_mode
 pass7-signoff,RTL 8ea418c,make gds of c3344f8 from synthesis and signoff run --record: SIGNOFF FAIL with 28 groups passed; electrical failed on one pin (u_ctl_fifo din0[11] 1.026 ns at ss),0.186,n/a,0.006,0,0,648363,closure_pass7.rst
 39dc54d-grt,RTL 7631cbf,clean clone of 39dc54d: global routing stopped with GRT-0232 in repair_design after a first route with 49 overflows on five RX lane 0 read nets,n/a,n/a,n/a,49,n/a,n/a,closure_pass7.rst
 05f5e53-grt,RTL 7631cbf,global routing with the 192 top-edge read nets kept out of the router and given straight guides: no overflow,0.208,0.00,0.038,0,n/a,n/a,closure_pass7.rst
+pass8-signoff,RTL 7631cbf,make signoff --release from a clean clone of 05f5e53: SIGNOFF FAIL with 28 groups passed; antenna (one net; ratio 452 of 400) and record (excepted endpoints 4.5% over the seventh pass) failed; clock report missed clk_core 3.993/0.827 and clk_link 4.121/0.794 ns,0.224,n/a,0.002,0,0,652640,closure_pass8.rst
