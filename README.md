@@ -25,23 +25,24 @@ Open are the specification's clock-tree insertion and skew limits, which
 sign-off does not judge. They stand in `signoff/pending` as a project row,
 so `make signoff` exits non-zero on the clock report.
 
-Main has moved on from release 1.1 toward release 1.2 and is not released.
-Its clock trees are the designed distribution of the specification's
-section Clock trees, which the `trees` stage builds from the placed sinks
-(gate clones at the leaves, taps, trunks and repeaters from the kit's stage
-delays). The sixth pass routed them on release 1.1's placement
-(`runs/closure_pass6.rst`, not from a clean checkout): sign-off failed only
-on six slew pins, setup was +0.146 ns and hold +0.030 ns, and the extracted
-clock report gave the figures below. Its two faults are fixed in commit
-7e34bd0, whose trees meet every limit on placed wires, but that layout has
-not been routed.
+Main has moved on from release 1.1 and is not released. Its RTL mends
+the read hold after hresetn and the trigger queue's pointers at a reset of
+the other side, with a test of each in the testbench. Its outline, core and
+pins are fixed at release 1.1's (`flow/outline.tcl`), and CI checks them,
+the scan chains and the flow's routing layers. Its layout takes the
+designed clock trees of the specification's section Clock trees. The
+eighth pass ran `make signoff SIGNOFF_ARGS=--release` from a clean clone
+of 05f5e53 (`runs/closure_pass8.rst`). It gave SIGNOFF FAIL with 28 groups
+passed, setup +0.224 ns and hold +0.002 ns, and failed on one antenna net
+(ratio 452 of 400) and on the recorded excepted-endpoint count, so it is
+not a release. Its clock report gave the figures below.
 
-| Clock at ss, g2 | Limits | Release 1.1 | Sixth pass |
+| Clock at ss, g2 | Limits | Release 1.1 | Eighth pass |
 |---|---|---|---|
-| clk_core | 3.5 ns, skew 0.6 ns | 5.26, 1.07 ns | 3.52, 0.49 ns |
-| hclk | 3.5 ns, skew 0.6 ns | 3.57, 0.39 ns | 2.54, 0.38 ns |
-| clk_link | 4.0 ns, skew 0.6 ns | 3.36, 0.46 ns | 3.66, 0.58 ns |
-| clk_rx | 4.0 ns, skew 0.6 ns | 3.89, 0.75 ns | 3.93, 0.98 ns |
+| clk_core | 3.5 ns, skew 0.6 ns | 5.26, 1.07 ns | 3.99, 0.83 ns |
+| hclk | 3.5 ns, skew 0.6 ns | 3.57, 0.39 ns | 2.76, 0.33 ns |
+| clk_link | 4.0 ns, skew 0.6 ns | 3.36, 0.46 ns | 4.12, 0.79 ns |
+| clk_rx | 4.0 ns, skew 0.6 ns | 3.89, 0.75 ns | 3.61, 0.48 ns |
 
 ## Targets and results
 
@@ -53,9 +54,9 @@ not been routed.
 | Shortest clk_link phase, G1 to G2 to G1 (2) | at least 8.0 ns | 8.011 ns at ss and ff, 8.008 at tt | `make rate-switch` |
 | Trigger latency, payload in flight (3) | at most 5 cycles | 3, met on the final netlist | `test=workload`, bench, gatesim |
 | Hand-off views (4) | GDS, LEF, Liberty, netlist, SPEF, SDC | written and read back | `make views-readback` |
-| TX payload samples per 1000 words | at least 1333 | 1333 | `test=workload` |
+| TX payload samples per 1000 payload words | at least 1333 | 1333 | `test=workload` |
 | TX non-idle words per 1000 cycles | 1000 | 1000 | `test=workload` |
-| RX samples per 1000 clk_rx cycles | at least 2666 | 2754 | `test=workload`, `test=rx_saturate` |
+| RX samples of both lanes per 1000 payload words of one lane, over whole frames | at least 2666 | 2666 (bench of main, eighth pass) | `test=workload`, `test=rx_saturate`, `make test-rx-throughput` |
 | Insertion, clk_core and hclk | at most 3.5 ns | 5.255 and 3.571 ns, missed | `make clock-report` |
 | Insertion, clk_link and clk_rx | at most 4.0 ns | 3.363 and 3.894 ns | `make clock-report` |
 | Skew in each domain | at most 0.6 ns | clk_core 1.069, clk_rx 0.753 ns (missed), hclk 0.388, clk_link 0.455 ns | `make clock-report` |
@@ -82,8 +83,12 @@ Both groups passed in the release run, whose records keep no figures of them.
 - The RX read nets meet only after the ECO's read-net step. Earlier stages
   still see the global router's detour.
 - The ECO alone keeps the scan clock's nets from repair.
-- North pins stand 4.6 and 5.06 um apart, not 5.9 um, from integer
-  division in `flow/pins.tcl`. The order is right.
+- North pins stand 5 um apart from 13 um (4.6 or 5.06 um on met2 tracks),
+  as in release 1.1, so the east 470 um of the north edge carry no pin.
+  `flow/outline.tcl` fixes this pitch with the core.
+- The global router gives the gcell row over a macro's top edge no
+  vertical capacity, so the macros' read nets stay out of it and take
+  straight guides (`flow/read_nets.tcl`).
 - 42,275 cells against the planned 36,000, at the fewest carriers allowed.
 - One mutant survives, on a frame count bit that no input can reach.
 - ATPG must take each falling-edge link enable and the flop before it as
@@ -94,14 +99,19 @@ Both groups passed in the release run, whose records keep no figures of them.
 - SRAM figures rest on the kit's typical view and are estimates.
 - The rate switch is measured at the mux output. At the registers the high
   phase is an estimated median of 69 ps shorter at ss.
-- CI took 10 minutes at the last check (a clean clone of 7e34bd0),
+- CI took about 10 minutes at the last check (a clean clone of 05f5e53),
   against the 20 that it aims at.
 
 ## Building and testing
 
 CI runs `bash .ci/run`, which runs `make ci`: the eleven bench runs,
-coverage and mutants on 6 threads beside the flow through placement on 8,
-which ends with `signoff run --early` and `scripts/check_floorplan.tcl`.
+coverage and mutants on 6 threads beside the flow through scan stitching
+on 8, with `signoff run --early` on the placed database and
+`scripts/check_floorplan.tcl` on the stitched one. The check holds the die,
+the core and every pin to `scripts/floorplan_reference.txt` (`make
+floorplan-reference` writes it), traces the eight chains, and reads the
+routing layers and the chain count from the flow's scripts; `make
+test-check-floorplan` runs its 22 bad inputs.
 
 `make signoff`, outside CI, builds the GDS from a clean checkout, runs
 every sign-off group in every mode, writes the hand-off views (`make
@@ -122,6 +132,7 @@ placed wires. `make model` runs the Murphi models.
 | `make clock-corners` | insertion of every domain at ss, tt and ff | none, a report |
 | `make outline-report` | die, utilization and outline | `make test-outline-report` |
 | `make views-readback` | every hand-off view read back | `make test-views-readback` |
+| `make test-rx-throughput` | the RX figure falls below 2666 with m_axis_tready high in 25% of cycles | itself a bad input |
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang,
