@@ -36,14 +36,14 @@ grt: cts
 	    -- $(OPENROAD) flow/global_route.tcl
 
 drt: grt
-	@$(STAGE) drt $(FLOW_DIR)/routed.odb $(STAGE_SCRIPTS) flow/detail_route.tcl $(FLOW_DIR)/grt.odb \
+	@$(STAGE) drt $(FLOW_DIR)/routed.odb $(STAGE_SCRIPTS) flow/detail_route.tcl flow/antenna_pins.tcl $(FLOW_DIR)/grt.odb \
 	    -- $(OPENROAD) flow/detail_route.tcl
 
 # Read nets at the macros' top edges routed straight, then delay cells at
 # the hold endpoints that routing left, from slack on extracted wires with
 # one corner loaded at a time
 eco: drt
-	@$(STAGE) eco $(FLOW_DIR)/eco.odb $(STAGE_SCRIPTS) flow/eco.sh flow/eco_dout.tcl flow/read_nets.tcl flow/eco_extract.tcl flow/eco_slack.tcl flow/eco.tcl \
+	@$(STAGE) eco $(FLOW_DIR)/eco.odb $(STAGE_SCRIPTS) flow/eco.sh flow/eco_dout.tcl flow/read_nets.tcl flow/eco_extract.tcl flow/eco_slack.tcl flow/eco.tcl flow/antenna_pins.tcl \
 	    constraints/g1.sdc constraints/shift.sdc $(FLOW_DIR)/routed.odb \
 	    -- env NUM_CORES=$(NUM_CORES) flow/eco.sh
 

@@ -13,6 +13,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     detailed_route \
         -output_drc $flow_dir/route_drc.rpt -verbose 1
 }
+# Pins that the passes leave violating get a diode of their own
+source flow/antenna_pins.tcl
+for {set pin_pass 0} {$pin_pass < 2 && [repair_pin_antennas $flow_dir/antenna_pins.rpt \
+        $flow_dir/route_drc.rpt]} {incr pin_pass} {}
 check_antennas
 
 save_stage routed

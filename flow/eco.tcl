@@ -254,6 +254,10 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     detailed_route \
         -output_drc $eco_dir/route_drc.rpt -verbose 1
 }
+# Pins that the passes leave violating get a diode of their own
+source flow/antenna_pins.tcl
+for {set pin_pass 0} {$pin_pass < 2 && [repair_pin_antennas $eco_dir/antenna_pins.rpt \
+        $eco_dir/route_drc.rpt]} {incr pin_pass} {}
 check_antennas
 
 global_connect
