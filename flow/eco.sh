@@ -12,18 +12,25 @@ openroad=(openroad -exit -no_init -threads "$NUM_CORES")
 "${openroad[@]}" flow/eco_dout.tcl
 ECO_DB=dout_routed "${openroad[@]}" flow/eco_extract.tcl
 
-for corner in fast slow; do
-    for mode in g2 g1 shift; do
-        ECO_CORNER=$corner ECO_MODE=$mode ECO_CHECK=hold "${openroad[@]}" flow/eco_slack.tcl
+# Hold endpoints within the margin and their setup slack, on one database
+slacks() {
+    for corner in fast slow; do
+        for mode in g2 g1 shift; do
+            ECO_DB=$1 ECO_CORNER=$corner ECO_MODE=$mode ECO_CHECK=hold "${openroad[@]}" flow/eco_slack.tcl
+        done
     done
-done
-cat "$eco_dir"/hold_*.txt | awk '{print $1}' | sort -u > "$eco_dir/candidates.txt"
-for mode in g2 g1 shift; do
-    ECO_CORNER=slow ECO_MODE=$mode ECO_CHECK=setup "${openroad[@]}" flow/eco_slack.tcl
-done
+    cat "$eco_dir/$1"/hold_*.txt | awk '{print $1}' | sort -u > "$eco_dir/$1/candidates.txt"
+    for mode in g2 g1 shift; do
+        ECO_DB=$1 ECO_CORNER=slow ECO_MODE=$mode ECO_CHECK=setup "${openroad[@]}" flow/eco_slack.tcl
+    done
+}
+slacks dout_routed
 
 ECO_ROUND=1 "${openroad[@]}" flow/eco.tcl
 
-# Design rules once more on the first round's own routing
+# Design rules and hold once more on the first round's own routing, since
+# its edits and routes can take hold slack from endpoints that it did not
+# plan for
 ECO_DB=eco_round1 "${openroad[@]}" flow/eco_extract.tcl
+slacks eco_round1
 ECO_ROUND=2 "${openroad[@]}" flow/eco.tcl

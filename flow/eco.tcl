@@ -1,10 +1,10 @@
 # Delay cells at the hold endpoints that the routed database still misses,
 # then incremental routing of the nets that they touch. The first round
 # reads the routed database with its read nets routed straight
-# (eco_dout.tcl). A second round
-# (ECO_ROUND 2) reads the first round's routed result with its own
-# extraction and repairs the design rules once more, since the first
-# round's new nets are routed only after its repair.
+# (eco_dout.tcl). A second round (ECO_ROUND 2) reads the first round's
+# routed result with its own extraction and slack, and repairs the design
+# rules and hold once more, since the first round's new nets are routed
+# only after its repair.
 source flow/common.tcl
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 read_db $flow_dir/[expr {$round == 1 ? "dout_routed" : "eco_round1"}].odb
@@ -15,7 +15,9 @@ set eco_dir $flow_dir/eco
 
 proc read_slacks {pattern} {
     set slacks [dict create]
-    foreach file [glob -nocomplain $pattern] {
+    set files [glob -nocomplain $pattern]
+    if {[llength $files] != 3} { error "ECO: [llength $files] slack files match $pattern, one a mode wanted" }
+    foreach file $files {
         foreach line [split [string trim [read [open $file]]] "\n"] {
             if {$line eq ""} continue
             lassign $line pin slack
@@ -24,15 +26,10 @@ proc read_slacks {pattern} {
     }
     return $slacks
 }
-if {$round == 1} {
-    set hold_fast [read_slacks $eco_dir/hold_fast_*.txt]
-    set hold_slow [read_slacks $eco_dir/hold_slow_*.txt]
-    set setup [read_slacks $eco_dir/setup_*.txt]
-} else {
-    set hold_fast [dict create]
-    set hold_slow [dict create]
-    set setup [dict create]
-}
+set slack_dir $eco_dir/[expr {$round == 1 ? "dout_routed" : "eco_round1"}]
+set hold_fast [read_slacks $slack_dir/hold_fast_*.txt]
+set hold_slow [read_slacks $slack_dir/hold_slow_*.txt]
+set setup [read_slacks $slack_dir/setup_*.txt]
 
 # Cells per endpoint
 # A dlygate4sd3_1 adds at least 0.33 ns at the fast corner and 0.93 ns at

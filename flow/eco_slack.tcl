@@ -17,14 +17,16 @@ if {$corner eq "slow"} {
     read_liberty $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
     foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} { read_liberty $views/${sram}_fast.lib }
 }
-read_db $flow_dir/dout_routed.odb
-read_spef $flow_dir/eco/dout_routed.spef
+set name [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "dout_routed"}]
+read_db $flow_dir/$name.odb
+read_spef $flow_dir/eco/$name.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 # Hold: every endpoint within 30 ps of a miss, worst path each
 # Setup: the slack at each hold candidate, which bounds the delay it may take
-set output [open $flow_dir/eco/${check}_${corner}_$mode.txt w]
+file mkdir $flow_dir/eco/$name
+set output [open $flow_dir/eco/$name/${check}_${corner}_$mode.txt w]
 if {$check eq "hold"} {
     set margin 0.03
     set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
@@ -38,7 +40,7 @@ if {$check eq "hold"} {
     }
     puts "ECO: $mode $corner, [llength $paths] hold endpoints within $margin ns"
 } else {
-    set candidates [split [string trim [read [open $flow_dir/eco/candidates.txt]]] "\n"]
+    set candidates [split [string trim [read [open $flow_dir/eco/$name/candidates.txt]]] "\n"]
     foreach name $candidates {
         if {$name eq ""} continue
         set slack [get_property [get_pins $name] slack_max]
