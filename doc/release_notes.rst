@@ -1,6 +1,246 @@
 lokrum_dlc release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 2fd4bf3. ``make signoff SIGNOFF_ARGS=--release`` ran
+once from a clean checkout of it with an empty build folder (row
+``release-1.2`` of ``runs/runs.csv``, record *Release 1.2: the sign-off run
+from a clean checkout* in runs/). It holds the mended RTL and its new
+tests, a layout built anew from synthesis on the outline and pins of
+release 1.1, with the designed clock trees of the specification's section
+Clock trees, and the hand-off views that ``make handoff`` wrote from its
+final database.
+
+The block is signed off. Sign-off passed 30 groups, with none failed or
+open. Setup is met by 0.233 ns at ss and hold by 0.031 ns at ff, and the
+DRC, LVS and antenna checks are clean. ``make signoff`` as a whole still
+exits with an error, because the project's clock report misses the
+specification's limits on clk_core and clk_link (see Open items).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL, one module per file, top ``lokrum_dlc``
+     - ``rtl/``, release 1.1's with the mend 7631cbf
+   * - Testbench and reference model, eleven runs
+     - ``tb/``, with the reset tests of 68bae88 and the RX count of
+       33ae6cf
+   * - Constraints of g2, g1 and shift
+     - ``constraints/``
+   * - Flow, synthesis to GDS, and the ECO
+     - ``flow/`` at 2fd4bf3, ``make gds``
+   * - Hand-off views
+     - ``make handoff``, written to ``build/flow/handoff/``, the same
+       files as in release 1.1
+   * - PHY, DSP and fabric black-box view with the north pin order
+     - ``integration/north_edge.v``, now also naming the clock pins'
+       places
+   * - Specification, interface, integration notes, review findings
+     - *lokrum_dlc specification*, *lokrum_dlc interface*, *lokrum_dlc
+       integration*, *lokrum_dlc design review*
+   * - Run records
+     - ``runs/``
+
+The die (2,953.92 x 1,476.96 um), the core and all 513 pins stand where
+release 1.1 put them, so the abstract LEF keeps its outline and pins.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Change
+     - What it fixes or gains
+     - Commits
+   * - The read scoreboard holds read requests for 2,048 hclk cycles after
+       hresetn on a flag of its own, whatever is written to READ_TIMEOUT
+       or fails in that time.
+     - A READ_TIMEOUT write after hresetn shortened the hold, and a late
+       answer to a read from before the reset completed a new read with
+       the wrong data.
+     - 7631cbf
+   * - The trigger queue's crossed pointers pass one more register, and
+       each side ignores them from the edge on which the reset bridge has
+       synchronized the other side's reset.
+     - A core reset sent a trigger word that was not in the queue, and a
+       PHY reset could drop ``full`` for a cycle with the queue full.
+     - 7631cbf
+   * - Testbench: the read hold with a READ_TIMEOUT write in it, trigger
+       words after core resets, and the RX figure counting the payload
+       words of exactly the frames whose samples it counts.
+     - Each reset test fails on release 1.1's RTL (17 of 19 bench items
+       pass there) and passes on the mended RTL.
+     - 68bae88, 33ae6cf, fc7e735
+   * - The outline, core and north pin pitch are fixed in
+       ``flow/outline.tcl``, and the clock pins' places in
+       ``integration/north_edge.v``. CI checks the stitched database's
+       die, core, pins, chains and routing layers against
+       ``scripts/floorplan_reference.txt``.
+     - The flow computed the core from each netlist's cell area, so the
+       die and pins moved with the RTL. The old CI check could not fail
+       on chains or layers.
+     - 39dc54d
+   * - Clock trees from the designed distribution: a trees stage builds
+       each domain's leaf, tap and trunk levels from the placed sinks, and
+       the cts stage repairs timing against them.
+     - Release 1.1's clk_core insertion of 5.26 ns and skew of 1.07 ns
+       (see Open items for what is left).
+     - 654b559, 9c91f32, 130c281, 7e34bd0, 825cf10
+   * - The macros' top-edge read nets stay out of the global router and
+       take straight guides at the end of the global route stage, and
+       every incremental route allows the overflow that the first route
+       leaves.
+     - On the mended RTL the global route stopped (GRT-0232) on five RX
+       read nets in the gcell row over a macro's top edge.
+     - 05f5e53, b5c0500, 10451f2
+   * - In the ECO, a driver whose load reads over 0.8 ns on extracted
+       wires takes the next drive strength of its cell.
+     - One SRAM input at 1.026 ns at ss, which repair left because it
+       judges its fixes on its own estimate.
+     - d6d5eb0
+   * - A gate pin that the antenna passes leave violating gets a diode at
+       the free site nearest the pin, and its net is routed again.
+     - A flop's D pin at a met1 ratio of 452 against 400, whose diodes all
+       landed on the far side of its cell and joined the net on met2.
+     - 1a44d1f
+   * - ``make signoff`` takes ``SIGNOFF_ARGS`` and runs ``make
+       clock-corners`` among its checks.
+     - Release runs use the release bars, and the clock insertion at tt
+       and ff is reported.
+     - ffd6a69
+
+Sign-off
+~~~~~~~~
+
+``signoff run --release`` ran every group in g2, g1 and shift, at ss, tt
+and ff with extracted parasitics (summary lines in
+``runs/signoff_release_1.2.txt``). Its figures were recorded from the same
+flow's layout before the run (row ``pass9-record``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Group
+     - Result
+     - Figure
+   * - lock, design, size, structure, equiv, rtl, gatesim, goals, bench,
+       coverage, mutants, crossings, placement, macros, grid, routing,
+       antenna, power, ir, corners, parasitics, sdc, constrained,
+       exceptions
+     - pass
+     - 42,238 synthesized cells, cell area 652,505 um2, wire length
+       3.933 m, 82.9 mW at tt
+   * - slack
+     - pass, 78 of 78
+     - setup +0.233 ns at ss in g2 and g1 (ahb_hrdata[2] from
+       u_ahb_regs/rf_read_req), hold +0.031 ns at ff in g2 and g1
+       (u_rx1_lane/in_data[8]/D from rmmi_rx1_data[8])
+   * - electrical, clocks
+     - pass, 28 of 28 and 33 of 33
+     - no slew or capacitance pin over, clock slew and port skew met
+   * - drc, lvs
+     - pass, 3 of 3 and 11 of 11
+     - clean
+   * - record
+     - pass, 19 of 19
+     -
+   * - frozen, rebuilt, levels, faults
+     - not applicable
+     -
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Criterion
+     - Result
+     - Run
+   * - 1. Sign-off in g2, g1 and shift on one layout
+     - met, SIGNOFF PASS with 30 groups passed
+     - ``signoff run --release`` in ``make signoff``
+   * - 2. Netlist rate switch, no clk_link phase under 8.0 ns
+     - met, 8.000 ns at ss, 8.004 ns at tt, 8.007 ns at ff
+     - ``make rate-switch`` with the hand-off SPEF of each corner
+   * - 3. Trigger-latency bound at both rates with a payload in flight
+     - met, at most 3 clk_link cycles against 5
+     - ``test=workload``, sign-off bench and gatesim
+   * - 4. Views handed to the top-level owner
+     - written from the final database and each read back, 15 of 15
+     - ``make handoff``, ``make views-readback``
+
+The project's other checks in the same run passed: ``make scan-sim``
+(11,385 flops on eight chains, 0 mismatches), ``make reset-sim`` and
+``make outline-report`` (46.00% at the start, 51.5% with macros routed).
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Item
+     - Figure
+     - Cause
+   * - Clock insertion delay and skew (``make clock-report``, the one
+       pending row)
+     - clk_core 3.991 ns and skew 0.825 ns against 3.5 and 0.6 ns,
+       clk_link 4.117 ns (4.125 ns from clk_g1) and skew 0.790 ns against
+       4.0 and 0.6 ns
+     - clk_core's sinks lie up to 2.76 mm from its pin. The cause of
+       clk_link's miss was not analysed for this release. hclk (2.763 ns,
+       0.330 ns) and clk_rx (3.613 ns, 0.485 ns) meet.
+   * - Rate switch margin
+     - 8.000 ns at ss, the limit itself
+     - Release 1.1 had 8.011 ns. The check passes at the limit, and the
+       cause of the 11 ps loss was not analysed.
+   * - Timing margin
+     - hold +0.031 ns at ff, setup +0.233 ns at ss
+     - Both are met. The worst hold endpoint is an RX lane 1 input
+       register, and the worst setup path is ahb_hrdata[2]'s port budget.
+   * - North pin spacing
+     - 5 um from 13 um, as in release 1.1
+     - Kept so that the abstract's pins do not move. The east 470 um of
+       the north edge carry no pin.
+   * - Cell count
+     - 42,238 against the planned 36,000
+     - Four carriers is the lowest count in the accepted range.
+   * - Surviving mutant
+     - 1
+     - Bit 8 of the RX unpacker's count of whole frames, which no input
+       can reach.
+   * - Event counters after their own domain's reset
+     - Gray code jumps
+     - Documented in *lokrum_dlc interface*, not mended.
+   * - Falling-edge link enables in the chains
+     - two pairs
+     - ATPG must treat each pair as one scan cell.
+
+Not run
+~~~~~~~
+
+Scan ATPG was not run, and no gate simulation with cell delays was run
+beyond the rate-switch cone. The DRC deck's density rules were not checked.
+The SRAM macros have a typical Liberty view only, so their timing, power and
+IR drop are estimates. The commits after 2fd4bf3 that recorded the run
+change only documents, run records, the routed picture and the text of the
+clock report's pending row.
+
+
 Release 1.1
 -----------
 

@@ -63,3 +63,6 @@ pass7-signoff,RTL 8ea418c,make gds of c3344f8 from synthesis and signoff run --r
 39dc54d-grt,RTL 7631cbf,clean clone of 39dc54d: global routing stopped with GRT-0232 in repair_design after a first route with 49 overflows on five RX lane 0 read nets,n/a,n/a,n/a,49,n/a,n/a,closure_pass7.rst
 05f5e53-grt,RTL 7631cbf,global routing with the 192 top-edge read nets kept out of the router and given straight guides: no overflow,0.208,0.00,0.038,0,n/a,n/a,closure_pass7.rst
 pass8-signoff,RTL 7631cbf,make signoff --release from a clean clone of 05f5e53: SIGNOFF FAIL with 28 groups passed; antenna (one net; ratio 452 of 400) and record (excepted endpoints 4.5% over the seventh pass) failed; clock report missed clk_core 3.993/0.827 and clk_link 4.121/0.794 ns,0.224,n/a,0.002,0,0,652640,closure_pass8.rst
+pass9-1a44d1f,RTL 7631cbf,stages after clock tree synthesis of 1a44d1f on the eighth pass's build and signoff run: SIGNOFF FAIL with 28 groups passed; antenna passed; hold -0.001 ns at ff at u_rsp_fifo/write_data[20]/SCD (every mode) and record (excepted endpoints) failed,0.233,n/a,-0.001,0,0,652480,closure_pass9.rst
+pass9-record,RTL 7631cbf,ECO stage of 9981632 on the same build and signoff run --record: SIGNOFF PASS with 29 groups passed (record not compared); figures written to runs/signoff.csv,0.233,n/a,0.031,0,0,652505,closure_pass9.rst
+release-1.2,RTL 7631cbf,make signoff --release from a clean clone of 2fd4bf3 with an empty build folder: SIGNOFF PASS with 30 groups passed; clock report missed clk_core 3.991/0.825 and clk_link 4.117/0.790 ns; rate switch 8.000 ns at ss,0.233,n/a,0.031,0,0,652505,release_1.2.rst
