@@ -1604,7 +1604,12 @@ gate whose delay is within 0.1 ns of a free leaf's, and nothing has to be
 delayed to match a gated branch. Each enable then reaches up to 130 clones
 and is buffered in the same stage. The groups at each level are found by
 halving the level's points across their longer side until every group
-fits. A trunk buffer stands at the corner of its group nearest the root, so
+fits. Halving splits by count, so a level whose quarters just miss the
+load ends in eighths, mostly pairs. At a trunk level, two groups whose
+union still fits are then merged, the pair with the smallest union load
+first, until no pair fits, since a trunk level with more groups than the
+root drives adds a level, and a stage of about 0.5 ns, to every path of
+the domain. A trunk buffer stands at the corner of its group nearest the root, so
 that no path runs back towards the root. clk_link's root is a clkbuf_16
 beside the link mux's output NAND, which keeps that NAND's load to one
 input (review finding R6). The tap and trunk loads are capped below what a
@@ -1705,10 +1710,13 @@ Gated and free registers stand at the same depth, and their leaves differ
 by about 0.1 ns. SRAM clock pins have a leaf of their own, about 0.1 ns
 earlier than the registers. Where the repeaters or lighter loads give one
 tap an earlier path than another, the early tap gets clkbuf_2 cells in
-front of it, one for each 0.25 ns of its lead over the latest tap, which
-brings the spread down without raising the latest arrival. One cell adds
-only about 0.19 ns at ss, because it also sharpens the tap's input edge
-(review finding C5).
+front of it, which brings the spread down without raising the latest
+arrival. One cell adds only about 0.19 ns at ss, because it also sharpens
+the tap's input edge (review finding C5). A tap takes one cell for each
+0.25 ns of its lead over the latest tap, or one cell for a lead from
+0.16 ns up to a step, and the leads are read again on the legalized cells
+after each round until a round adds none. One round at 0.25 ns a cell
+left taps up to 0.44 ns early.
 
 The RX lane FIFOs' read registers no longer take their clock behind an
 extra clkbuf_4 (review finding C3). That delay answered the second pass's

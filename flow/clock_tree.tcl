@@ -121,6 +121,53 @@ proc split_nodes {nodes max_count max_load {min_count 1}} {
         [split_nodes [lrange $sorted $half end] $max_count $max_load $min_count]]
 }
 
+# Halving splits by count, so a level whose quarters just miss the load
+# ends in eighths, mostly pairs. Two groups whose union still fits
+# max_count and max_load then become one, the pair with the smallest
+# union load first, until no pair fits.
+proc merge_groups {groups max_count max_load} {
+    set loads [dict create]
+    set count [llength $groups]
+    for {set i 0} {$i < $count} {incr i} { dict set loads $i [lindex $groups $i] }
+    set next $count
+    set pairs [dict create]
+    set keys [dict keys $loads]
+    foreach i $keys {
+        foreach j $keys {
+            if {$j <= $i} continue
+            set union [concat [dict get $loads $i] [dict get $loads $j]]
+            if {[llength $union] > $max_count} continue
+            set load [group_load $union {*}[centroid $union]]
+            if {$load <= $max_load} { dict set pairs "$i $j" $load }
+        }
+    }
+    while {[dict size $pairs]} {
+        set best ""
+        dict for {pair load} $pairs {
+            if {$best eq "" || $load < $best_load} {
+                set best $pair
+                set best_load $load
+            }
+        }
+        lassign $best i j
+        set union [concat [dict get $loads $i] [dict get $loads $j]]
+        dict unset loads $i
+        dict unset loads $j
+        foreach pair [dict keys $pairs] {
+            if {[lindex $pair 0] in [list $i $j] || [lindex $pair 1] in [list $i $j]} { dict unset pairs $pair }
+        }
+        foreach k [dict keys $loads] {
+            set other [concat $union [dict get $loads $k]]
+            if {[llength $other] > $max_count} continue
+            set load [group_load $other {*}[centroid $other]]
+            if {$load <= $max_load} { dict set pairs "$k $next" $load }
+        }
+        dict set loads $next $union
+        incr next
+    }
+    return [dict values $loads]
+}
+
 # Macro outlines with their halo, which no clock cell may stand in
 proc macro_keepouts {halo} {
     global clock_tree_dbu
@@ -188,7 +235,13 @@ proc drive_group {inst output net_name group} {
 proc buffer_level {nodes master max_count max_load prefix {min_count 1} {toward ""}} {
     global clock_tree_counts
     set next {}
-    foreach group [split_nodes $nodes $max_count $max_load $min_count] {
+    set groups [split_nodes $nodes $max_count $max_load $min_count]
+    if {$toward ne ""} {
+        # A trunk level with more groups than the root drives adds a level,
+        # and a stage, to every path of the domain
+        set groups [merge_groups $groups $max_count $max_load]
+    }
+    foreach group $groups {
         set index [incr clock_tree_counts($prefix)]
         lassign [centroid $group] x y
         if {$toward ne ""} {
@@ -410,46 +463,72 @@ proc latest_below {net clock} {
 }
 
 # Taps whose registers arrive early get clkbuf_2 cells in front of their
-# input, one for each step of delay that they lead the latest tap by, so
-# that the domain's skew comes down without its insertion delay going up.
-# Needs clocks propagated on estimated wires, with one corner loaded, since
-# a generated clock's latency mixes the corners of one session.
-proc balance_taps {prefix clock step} {
+# input, so that the domain's skew comes down without its insertion delay
+# going up. A tap takes one cell for each step ns of its lead over the
+# latest tap, or one cell where its lead is under a step but at least
+# min_lead ns, and the leads are read again on legalized cells after each
+# round, until a round adds none; one that still adds cells in its last
+# round stops the stage. A cell adds about 0.19 ns at ss (review
+# finding C5), so a step of 0.25 ns leaves the target alone, and a
+# min_lead a little under 0.19 ns passed it by up to 0.041 ns on the first
+# layout balanced so. One round with one cell a step left taps up to 0.44 ns
+# early. Needs clocks
+# propagated on estimated wires, with one corner loaded, since a generated
+# clock's latency mixes the corners of one session.
+proc balance_taps {prefix clock step min_lead rounds} {
     global clock_tree_counts
     set block [ord::get_db_block]
     set taps {}
     foreach net [$block getNets] {
         if {[string match ${prefix}_tap_net_* [$net getName]]} { lappend taps $net }
     }
-    # Arrivals are found only once timing has been updated
-    report_worst_slack -max
-    set arrivals [dict create]
-    foreach net $taps {
-        set latest [latest_below $net $clock]
-        if {$latest ne ""} { dict set arrivals $net $latest }
-    }
-    if {![dict size $arrivals]} { error "clock tree: no $clock arrival below the taps of $prefix" }
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set target ""
     set added 0
-    dict for {net latest} $arrivals {
-        set count [expr {int(($target - $latest) / $step)}]
-        if {$count < 1} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set tap [$iterm getInst] }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        # The tree's cells stand where they were made until they are
+        # legalized, and a stack of delay cells read about 0.02 ns a cell
+        # early there
+        detailed_placement
+        estimate_parasitics -placement
+        # Arrivals are found only once timing has been updated
+        report_worst_slack -max
+        set arrivals [dict create]
+        foreach net $taps {
+            set latest [latest_below $net $clock]
+            if {$latest ne ""} { dict set arrivals $net $latest }
         }
-        lassign [iterm_point [$tap findITerm A]] x y
-        for {set index 0} {$index < $count} {incr index} {
-            set input [$tap findITerm A]
-            set feed [$input getNet]
-            set number [incr clock_tree_counts(${prefix}_balance)]
-            set delay [new_clock_cell sky130_fd_sc_hd__clkbuf_2 ${prefix}_balance_$number $x $y]
-            set delayed [new_clock_net ${prefix}_balance_net_$number]
-            $input disconnect
-            [$delay findITerm A] connect $feed
-            [$delay findITerm X] connect $delayed
-            $input connect $delayed
-            incr added
+        if {![dict size $arrivals]} { error "clock tree: no $clock arrival below the taps of $prefix" }
+        if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
+        set round_added 0
+        set leads {}
+        dict for {net latest} $arrivals {
+            set lead [expr {$target - $latest}]
+            lappend leads $lead
+            set count [expr {int($lead / $step)}]
+            if {$count < 1 && $lead >= $min_lead} { set count 1 }
+            if {$count < 1} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set tap [$iterm getInst] }
+            }
+            lassign [iterm_point [$tap findITerm A]] x y
+            for {set index 0} {$index < $count} {incr index} {
+                set input [$tap findITerm A]
+                set feed [$input getNet]
+                set number [incr clock_tree_counts(${prefix}_balance)]
+                set delay [new_clock_cell sky130_fd_sc_hd__clkbuf_2 ${prefix}_balance_$number $x $y]
+                set delayed [new_clock_net ${prefix}_balance_net_$number]
+                $input disconnect
+                [$delay findITerm A] connect $feed
+                [$delay findITerm X] connect $delayed
+                $input connect $delayed
+                incr round_added
+            }
         }
+        puts [format "Clock tree %s: round %d, %d taps, target %.3f ns, leads %.3f to %.3f ns, %d delay cells added" \
+            $prefix $round [dict size $arrivals] $target [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $round_added]
+        incr added $round_added
+        if {!$round_added} break
+        if {$round == $rounds} { error "clock tree: $prefix still adds delay cells after $rounds rounds" }
     }
-    puts [format "Clock tree %s: %d taps, latest %.3f ns, %d delay cells in front of the early taps" $prefix [dict size $arrivals] $target $added]
+    puts [format "Clock tree %s: %d delay cells in front of the early taps" $prefix $added]
 }

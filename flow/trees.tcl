@@ -61,13 +61,13 @@ foreach {clock net} $roots {
 
 # Skew
 # The taps are balanced in g2, where clk_link runs at its shorter period.
+source flow/npc_padding.tcl
 set ::clock_tree_built 1
-estimate_parasitics -placement
 read_sdc constraints/g2.sdc
 foreach clock {clk_core hclk clk_rx clk_link} {
-    balance_taps $clock $clock 0.25
-    estimate_parasitics -placement
+    balance_taps $clock $clock 0.25 0.16 8
 }
+estimate_parasitics -placement
 
 # Gate enables
 # Each store's enable now reaches up to 130 gate clones. Unbuffered, it
