@@ -32,11 +32,13 @@ module dlc_link_test_mux (
   );
 
   // Output
-  // The functional leg enters on B. Of the pin choices this one left the
-  // least distortion of the duty cycle at ss, tt and ff.
+  // The functional leg enters on A. On B its rising output lagged the
+  // falling one by 8 to 16 ps more, which left a G2 high phase of 7.999 ns
+  // at ss at the mux output against the 8.0 ns allowed; on A the shortest
+  // phase was 8.004 ns (ff, low) and at ss 8.007 ns, on the same layout.
   sky130_fd_sc_hd__nand2_4 u_out_nand (
-    .A(test_n),
-    .B(func_n),
+    .A(func_n),
+    .B(test_n),
     .Y(clk_out)
   );
 
