@@ -43,7 +43,7 @@ drt: grt
 # the hold endpoints that routing left, from slack on extracted wires with
 # one corner loaded at a time
 eco: drt
-	@$(STAGE) eco $(FLOW_DIR)/eco.odb $(STAGE_SCRIPTS) flow/eco.sh flow/eco_dout.tcl flow/read_nets.tcl flow/eco_extract.tcl flow/eco_slack.tcl flow/eco.tcl flow/antenna_pins.tcl \
+	@$(STAGE) eco $(FLOW_DIR)/eco.odb $(STAGE_SCRIPTS) flow/eco.sh flow/eco_dout.tcl flow/read_nets.tcl flow/eco_extract.tcl flow/eco_slack.tcl flow/eco.tcl flow/antenna_pins.tcl flow/padding_neighbours.tcl \
 	    constraints/g1.sdc constraints/shift.sdc $(FLOW_DIR)/routed.odb \
 	    -- env NUM_CORES=$(NUM_CORES) flow/eco.sh
 

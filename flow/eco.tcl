@@ -168,11 +168,14 @@ foreach {name cells} $plan {
 }
 puts "ECO: $added delay cells at [expr {[llength $plan] / 2}] endpoints"
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization, and cells within a
+# padded neighbour's padding
+source flow/padding_neighbours.tcl
+set movers [lmap inst [padding_neighbours] {$inst getName}]
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || $name in $movers} continue
     if {[dict exists $locations $name] && [lindex [dict get $locations $name] 1] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

@@ -192,8 +192,11 @@ foreach {iterm loads} [top_outputs] {
     incr buffered
     puts [format "ECO: %s nearest load %.1f um away, buffered over the pin" [$net getName] [expr {$nearest / $dbu}]]
 }
+source flow/padding_neighbours.tcl
+set movers [lmap inst [padding_neighbours] {$inst getName}]
 set locked {}
 foreach inst [$block getInsts] {
+    if {[$inst getName] in $movers} continue
     if {[dict exists $locations [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -205,7 +208,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set touched 0
 foreach inst [$block getInsts] {
-    if {[dict exists $locations [$inst getName]]} continue
+    if {[dict exists $locations [$inst getName]] && [dict get $locations [$inst getName]] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
