@@ -332,9 +332,11 @@ kit's Liberty on small netlists. The fixes are in the specification and in
        spread reaches 0.65 ns.
      - medium
      - The balance counts cells from the measured lead against the latest
-       tap. The spread after the balance is read in the clock report, which
-       gave 0.48 ns on clk_core on the trial. Delay cells sized against the
-       real slew are not yet used.
+       tap, reads the leads again on the legalized cells and adds cells in
+       rounds until no tap leads by 0.16 ns or more. The spread after the
+       balance is read in the clock report: 0.30 and 0.37 ns on clk_core
+       at the clock tree stage on the two placements of the tenth pass.
+       Delay cells sized against the real slew are not used.
      - ``make clock-report`` and sign-off's clock skew figure.
    * - C6
      - The clkbuf_16 that clk_link's root NAND drives falls 20 to 28 ps

@@ -1747,6 +1747,21 @@ clkbuf_16 of its own. On placed wires the ``trees`` stage then meets every
 limit (clk_core 3.498 ns, clk_rx 3.542 ns and 0.505 ns). That layout has
 not been routed.
 
+On release 1.2's placement clk_link's taps were halved into seven trunk
+groups, one more than the root drives, and the second trunk level that
+followed took clk_link to 4.117 ns and 0.790 ns extracted. With the trunk
+groups merged and the tap balance in rounds (*Tenth pass: clk_link's tree*
+in runs/), the layout of 06fc6d8 gives, on its extracted wires at ss in g2:
+
+=========  ==============  ==========  =====================================
+Clock      Insertion (ns)  Skew (ns)   Limits met
+=========  ==============  ==========  =====================================
+clk_core   3.01 to 3.91    0.55        skew (insertion 0.41 ns over)
+hclk       2.29 to 2.85    0.32        both
+clk_link   2.86 to 3.66    0.48        both
+clk_rx     2.86 to 3.65    0.49        both
+=========  ==============  ==========  =====================================
+
 RTL freeze
 ----------
 

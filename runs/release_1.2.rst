@@ -67,7 +67,8 @@ the start, 51.5% with macros routed) and ``make rate-switch``:
 
 The shortest clk_link high phase at ss is exactly the 8.0 ns allowed (it
 was 8.011 ns on release 1.1), so it has no margin left. ``make
-clock-report`` on the hand-off SPEF at ss missed in g2, g1 and shift, and
+clock-report`` on the hand-off SPEF at ss missed in g2 and g1 (it reports
+those two modes; in shift only scan_clk runs), and
 ``make clock-corners`` failed on the same ss limits (tt and ff are
 reported only):
 

@@ -66,3 +66,5 @@ pass8-signoff,RTL 7631cbf,make signoff --release from a clean clone of 05f5e53: 
 pass9-1a44d1f,RTL 7631cbf,stages after clock tree synthesis of 1a44d1f on the eighth pass's build and signoff run: SIGNOFF FAIL with 28 groups passed; antenna passed; hold -0.001 ns at ff at u_rsp_fifo/write_data[20]/SCD (every mode) and record (excepted endpoints) failed,0.233,n/a,-0.001,0,0,652480,closure_pass9.rst
 pass9-record,RTL 7631cbf,ECO stage of 9981632 on the same build and signoff run --record: SIGNOFF PASS with 29 groups passed (record not compared); figures written to runs/signoff.csv,0.233,n/a,0.031,0,0,652505,closure_pass9.rst
 release-1.2,RTL 7631cbf,make signoff --release from a clean clone of 2fd4bf3 with an empty build folder: SIGNOFF PASS with 30 groups passed; clock report missed clk_core 3.991/0.825 and clk_link 4.117/0.790 ns; rate switch 8.000 ns at ss,0.233,n/a,0.031,0,0,652505,release_1.2.rst
+pass10-fb527a0,RTL 7631cbf,flow of fb527a0 from synthesis to the hand-off SPEF and make clock-report; no sign-off run: clk_link 3.839/0.503 ns and clk_core 3.861/0.613 ns at ss; rate switch 7.997 ns at ss (missed),n/a,n/a,n/a,0,n/a,n/a,closure_pass10.rst
+pass10-record,RTL 33a638f,flow of 33a638f to detailed routing (a release run stopped in the ECO) then the ECO of 06fc6d8 and make signoff --record: SIGNOFF PASS with 29 groups passed (record not compared); clock report met but clk_core insertion 3.906 ns; rate switch 8.001 ns at ff,0.118,n/a,0.043,0,0,653862,closure_pass10.rst

@@ -19,7 +19,7 @@ Release 1.2 is commit 2fd4bf3. `make signoff SIGNOFF_ARGS=--release` ran
 once from a clean checkout of it with an empty build folder and gave
 SIGNOFF PASS with 30 groups passed (row `release-1.2` of `runs/runs.csv`, record
 `runs/release_1.2.rst`, notes in *lokrum_dlc release notes*). Every figure
-below is from that run unless its row names another. Release 1.1
+below is from that run unless its row or column names another. Release 1.1
 (cd01580) stays buildable from its own commit.
 
 Release 1.2 mends the read hold after hresetn and the trigger queue's
@@ -29,16 +29,32 @@ testbench. Its die, core and pins are release 1.1's, fixed in
 routing layers. Its layout was built anew from synthesis with the
 designed clock trees of the specification's section Clock trees.
 
-Open are the specification's clock-tree limits on clk_core and clk_link,
-which sign-off does not judge. They stand in `signoff/pending` as a project
-row, so `make signoff` exits non-zero on the clock report.
+Release 1.2 misses the specification's clock-tree limits on clk_core and
+clk_link, which sign-off does not judge. Main after it mends clk_link's
+tree and is not yet released:
 
-| Clock at ss, g2 | Limits | Release 1.1 | Release 1.2 |
-|---|---|---|---|
-| clk_core | 3.5 ns, skew 0.6 ns | 5.26, 1.07 ns | 3.99, 0.83 ns (missed) |
-| hclk | 3.5 ns, skew 0.6 ns | 3.57, 0.39 ns | 2.76, 0.33 ns |
-| clk_link | 4.0 ns, skew 0.6 ns | 3.36, 0.46 ns | 4.12, 0.79 ns (missed) |
-| clk_rx | 4.0 ns, skew 0.6 ns | 3.89, 0.75 ns | 3.61, 0.49 ns |
+- fb527a0: the clock trees' trunk levels merge groups while their union
+  fits, so that clk_link keeps one trunk level, and the tap balance runs
+  in rounds on legalized cells.
+- 33a638f: the link mux's output NAND takes the functional leg on A, which
+  centres the duty-cycle error of the rate switch over the corners.
+- 06fc6d8: cells within a padded neighbour's padding stay free in the ECO's
+  legalization, which had stopped on a repair diode beside a conb_1.
+
+The layout of 06fc6d8 (row `pass10-record`, record
+`runs/closure_pass10.rst`) meets the clock-tree limits on clk_link, hclk
+and clk_rx and clk_core's skew, and misses clk_core's insertion; that miss
+stands in `signoff/pending` as a project row, so `make signoff` exits
+non-zero on the clock report. Its stages up to detailed routing come from a
+release run of 33a638f that stopped in the ECO, so it is not a release; the
+release run of main from a clean checkout is still to be made.
+
+| Clock at ss, g2 | Limits | Release 1.1 | Release 1.2 | Main, 06fc6d8 (not released) |
+|---|---|---|---|---|
+| clk_core | 3.5 ns, skew 0.6 ns | 5.26, 1.07 ns | 3.99, 0.83 ns (missed) | 3.91 (missed), 0.55 ns |
+| hclk | 3.5 ns, skew 0.6 ns | 3.57, 0.39 ns | 2.76, 0.33 ns | 2.85, 0.32 ns |
+| clk_link | 4.0 ns, skew 0.6 ns | 3.36, 0.46 ns | 4.12, 0.79 ns (missed) | 3.66, 0.48 ns |
+| clk_rx | 4.0 ns, skew 0.6 ns | 3.89, 0.75 ns | 3.61, 0.49 ns | 3.65, 0.49 ns |
 
 ## Targets and results
 
@@ -71,12 +87,22 @@ row, so `make signoff` exits non-zero on the clock report.
 
 ## Open items and known weaknesses
 
-- clk_core and clk_link miss their clock-tree limits (see the tables).
-  clk_core's sinks lie up to 2.76 mm from its pin
-  (`runs/designed_clock_trees.rst`). The cause of clk_link's miss was not
-  analysed.
-- The rate switch passes at exactly 8.000 ns at ss, with no margin
-  (8.011 ns on release 1.1).
+- Release 1.2 misses the clock-tree limits on clk_core and clk_link (see
+  the tables). On the layout of 06fc6d8 clk_link meets them, and clk_core
+  misses its insertion (3.91 ns against 3.5). clk_core's sinks lie up to
+  2.76 mm from its pin (`runs/designed_clock_trees.rst`), and on that
+  placement its root's edges, 130 um over the 3 mm at which each edge gets
+  a buffer of its own, put a stage on every path (`runs/closure_pass10.rst`).
+- The rate switch passes at exactly 8.000 ns at ss on release 1.2 (8.011 ns
+  on release 1.1). On the layout of 06fc6d8 the shortest phases are
+  8.011 ns at ss, 8.005 ns at tt and 8.001 ns at ff, 1 ps over the limit
+  at ff.
+- The detailed route stage's antenna repair places diodes without the
+  placement padding of `flow/npc_padding.tcl`; the ECO moves those that
+  stand in a padding, and no stage checks the layout's npc.2 pairs apart
+  from sign-off's DRC.
+- The clock report judges g2 and g1. In shift only scan_clk runs, and it
+  reaches the trees' roots through the scan clock's own buffers.
 - Hold (+0.031 ns) and setup (+0.233 ns) have little margin.
 - North pins stand 5 um apart from 13 um, as in release 1.1, so the east
   470 um of the north edge carry no pin. `flow/outline.tcl` fixes this.
@@ -95,7 +121,8 @@ row, so `make signoff` exits non-zero on the clock report.
 - No sign-off mode times scan_en switching between shift and capture.
 - SRAM figures rest on the kit's typical view and are estimates.
 - The rate switch is measured at the mux output.
-- CI took about 10 minutes at the last check (a clean clone of 9981632).
+- CI took about 11 minutes at the last check (a clean clone of 33a638f,
+  with a flow beside it).
 
 ## Building and testing
 
