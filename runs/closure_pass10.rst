@@ -262,3 +262,12 @@ hand-off SPEF of each corner passed:
 The shortest phase is the G2 low phase at ff, 1 ps over the limit, where on
 the database of fb527a0 the same pin choice had left 4 ps: the cone's
 placement moves the error by a few ps from layout to layout.
+
+The project checks of the same ``make signoff`` run: ``make handoff``
+wrote the views and ``make views-readback`` read them back, ``make
+outline-report`` passed (46.00% at the start, 51.5% with macros),
+``make scan-sim`` passed (eight chains, 0 mismatches), ``make reset-sim``
+and ``make rate-switch`` passed, and ``make clock-report`` and ``make
+clock-corners`` failed on clk_core's insertion alone (3.906 ns at ss).
+``make signoff`` therefore exited with an error, on the pending clock
+report row alone.
