@@ -20,6 +20,8 @@ rate-switch:
 	    python3 scripts/rate_switch/run.py --odb $(RATE_SWITCH_ODB) --views $(FLOW_DIR)/views \
 	    --out $(RATE_SWITCH_OUT) --corners $(RATE_SWITCH_CORNERS) --scope $(RATE_SWITCH_SCOPE)
 
-# The check must fail on a netlist with a transparent link enable register
+# The check must fail on a netlist with a transparent link enable register,
+# and stop on an arc of the clock's path without delay
 test-rate-switch:
 	RATE_SWITCH_ODB=$(RATE_SWITCH_ODB) RATE_SWITCH_VIEWS=$(FLOW_DIR)/views tests/cases/rate_switch/run.sh
+	RATE_SWITCH_ODB=$(RATE_SWITCH_ODB) RATE_SWITCH_VIEWS=$(FLOW_DIR)/views tests/cases/rate_switch/zero_arc.sh
