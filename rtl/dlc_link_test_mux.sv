@@ -32,10 +32,10 @@ module dlc_link_test_mux (
   );
 
   // Output
-  // The functional leg enters on A. On B its rising output lagged the
-  // falling one by 8 to 16 ps more, which left a G2 high phase of 7.999 ns
-  // at ss at the mux output against the 8.0 ns allowed; on A the shortest
-  // phase was 8.004 ns (ff, low) and at ss 8.007 ns, on the same layout.
+  // The functional leg enters on A. From A the kit's nand2_4 gives rise
+  // and fall delays that differ by 0.5 ps (ss) to 4 ps (tt, ff) less than
+  // from B at this load, and that difference is duty-cycle error on
+  // clk_link, whose phases may not fall under 8.0 ns.
   sky130_fd_sc_hd__nand2_4 u_out_nand (
     .A(func_n),
     .B(test_n),
