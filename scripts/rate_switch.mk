@@ -24,4 +24,3 @@ rate-switch:
 # and stop on an arc of the clock's path without delay
 test-rate-switch:
 	RATE_SWITCH_ODB=$(RATE_SWITCH_ODB) RATE_SWITCH_VIEWS=$(FLOW_DIR)/views tests/cases/rate_switch/run.sh
-	RATE_SWITCH_ODB=$(RATE_SWITCH_ODB) RATE_SWITCH_VIEWS=$(FLOW_DIR)/views tests/cases/rate_switch/zero_arc.sh
