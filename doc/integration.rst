@@ -10,10 +10,10 @@ shift. What is seen at its ports is specified in *lokrum_dlc interface*, and
 how it works in *lokrum_dlc specification*.
 
 Figures are given with their run. The clock, timing and hand-off figures
-come from release 1.2 (commit 2fd4bf3), whose ``make signoff`` from a
-clean checkout passed sign-off (row ``release-1.2``, *Release 1.2: the
-sign-off run from a clean checkout* in runs/). Release 1.2 takes the RTL of
-commit 7631cbf with NUM_CARRIERS = 4 to GDS, its sign-off run counted
+come from release 1.3 (commit 5258b6c), whose ``make signoff`` from a
+clean checkout passed sign-off (row ``release-1.3``, *Release 1.3: the
+sign-off run from a clean checkout* in runs/). Release 1.3 takes the RTL of
+commit 33a638f with NUM_CARRIERS = 4 to GDS, its sign-off run counted
 42,238 synthesized cells, and ``make handoff`` writes the views of its
 layout. Some placement figures still come from the first full pass
 (*The routed layout* in runs/), as named. signoff/pending lists what is
@@ -157,29 +157,31 @@ link. The G2 half period is only 13 ps above the 8.0 ns that the rate-switch
 test asks of each clk_link phase. In the first full pass the netlist
 rate-switch simulation measured a shortest G2 low phase of 7.58 ns at ss at
 the mux output (review finding R6). The path is now four matched NAND
-stages, which gave a shortest phase of 8.000 ns at ss, 8.004 ns at tt and
-8.007 ns at ff on release 1.2 (no margin left at ss), in a simulation of the mux cone with the extracted
+stages, which gave a shortest phase of 8.007 ns at ss, 8.010 ns at tt and
+8.013 ns at ff on release 1.3, in a simulation of the mux cone with the extracted
 delays of the hand-off SPEF. The edges at the pins count too. In a cone
 simulation with routed wire loads, made before release 1.0, a transition at
 clk_g1 and clk_g2 under 0.075 ns kept their share under 10 ps, while
 0.15 ns cost 9 to 23 ps across the corners. The duty cycle of clk_g2 at
 the pin adds directly.
 
-The clock trees of release 1.2 gave the following in the release run's
+The clock trees of release 1.3 gave the following in the release run's
 ``make clock-report``, on extracted wires at ss, with the minimum under the
-early derate and the maximum under the late one. clk_core and clk_link miss
-both limits. These misses stay open.
+early derate and the maximum under the late one. clk_core misses its
+insertion limit, and that miss stays open. Every other limit is met.
 
 =========  ======================  ==========  ========================
 Clock      Insertion (ns)          Skew (ns)   Limits (ns)
 =========  ======================  ==========  ========================
-clk_core   2.85 to 3.99            0.83        insertion 3.5, skew 0.6
-hclk       2.19 to 2.76            0.33        insertion 3.5, skew 0.6
-clk_link   3.00 to 4.12 (G2)       0.79        insertion 4.0, skew 0.6
-clk_rx     2.82 to 3.61            0.49        insertion 4.0, skew 0.6
+clk_core   3.01 to 3.91            0.55        insertion 3.5, skew 0.6
+hclk       2.29 to 2.85            0.32        insertion 3.5, skew 0.6
+clk_link   2.86 to 3.66 (G2)       0.48        insertion 4.0, skew 0.6
+clk_rx     2.86 to 3.65            0.49        insertion 4.0, skew 0.6
 =========  ======================  ==========  ========================
 
-clk_link is measured from the clk_g2 pin through the mux.
+clk_link is measured from the clk_g2 pin through the mux in g2, and from
+the clk_g1 pin in g1 (2.88 to 3.68 ns, skew 0.48 ns). The report judges
+g2 and g1; in shift only scan_clk runs.
 
 Rate change
 ~~~~~~~~~~~
@@ -388,7 +390,7 @@ In shift the tester drives scan_in, scan_en and the functional inputs from
 the functional outputs 16 ns before the next one. The reset pins have no
 budget.
 
-On release 1.2 every port budget is met at ss in every mode (sign-off
+On release 1.3 every port budget is met at ss in every mode (sign-off
 slack, 78 of 78 items), and every port register of every clock stands
 within sign-off's spread of its clock's mean arrival in every mode
 (sign-off clocks, 33 of 33 items).
@@ -420,8 +422,8 @@ from these feed points with the supply held ideal there. The drop of the
 chip's ring and grid up to the feed points adds to it and must fit in what
 remains of the chip budget. The specification takes 4.0 mW for each of the
 six SRAM macros, 24 mW in all, and the sign-off power and IR checks use that
-figure for them. Power and drop are therefore estimates. On release 1.2
-the IR check passed within 3% (0.28%) at 82.9 mW in g2, with activity from the
+figure for them. Power and drop are therefore estimates. On release 1.3
+the IR check passed within 3% (0.28%) at 83.0 mW in g2, with activity from the
 workload run of the testbench, which runs clk_rx at the G1 period.
 
 
@@ -442,7 +444,7 @@ lengths, with the roots following one another from the smallest. Where a
 chain passes from one root to the next behind a rising-edge flop, a lockup
 latch (sky130_fd_sc_hd__dlxtn_1, named scan_lockup with the chain and a
 running count) on the earlier flop's clock holds the bit through the high
-phase. Release 1.2 has 11,385 scan flops (``make scan-sim`` on its final
+phase. Release 1.3 has 11,385 scan flops (``make scan-sim`` on its final
 netlist) and three lockup latches, with the chains stitched in its own
 run.
 
@@ -462,7 +464,7 @@ It takes that flop's new bit at the falling edge, half a shift cycle later,
 and passes it on at the next rising edge. It therefore loads the value of
 the flop before it and adds no shift cycle, and ATPG must treat each pair
 as one scan cell. The change of root behind each of them needs no lockup
-latch. On release 1.2 both pairs are in chain 0, which shifts in
+latch. On release 1.3 both pairs are in chain 0, which shifts in
 two cycles fewer than its flop count. ``make scan-sim`` traces the chains
 in the final netlist, prints the depth of each in shift cycles and shifts a
 pattern through all of them.

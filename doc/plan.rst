@@ -952,7 +952,10 @@ mux's functional and output NANDs (``dlc_link_test_mux``). Each stage drives
 one NAND input or, for the last, the tree's root buffer placed beside it,
 so the stages form two matched pairs, and each edge passes a rising and a
 falling transition of the same cell at the same load in each pair. scan_mode
-enters through a separate inverter, off the clock path. The clk_g1 and clk_g2
+enters through a separate inverter, off the clock path. The output NAND
+takes the functional leg on pin A, from which the kit's nand2_4 rises and
+falls with 0.5 ps (ss) to 4 ps (tt, ff) less difference than from B at
+this load. The clk_g1 and clk_g2
 port buffers are clkbuf_8, whose slower fall offsets the 14 ps that the
 NAND pairs leave at ss. From the stage delays with the routed wire loads,
 the distortion at the mux output is -2.5 ps at ss, -0.5 ps at tt and
@@ -1747,11 +1750,9 @@ clkbuf_16 of its own. On placed wires the ``trees`` stage then meets every
 limit (clk_core 3.498 ns, clk_rx 3.542 ns and 0.505 ns). That layout has
 not been routed.
 
-On release 1.2's placement clk_link's taps were halved into seven trunk
-groups, one more than the root drives, and the second trunk level that
-followed took clk_link to 4.117 ns and 0.790 ns extracted. With the trunk
-groups merged and the tap balance in rounds (*Tenth pass: clk_link's tree*
-in runs/), the layout of 06fc6d8 gives, on its extracted wires at ss in g2:
+With the trunk groups merged and the tap balance in rounds, release 1.3
+(commit 5258b6c, *Release 1.3: the sign-off run from a clean checkout* in
+runs/) gives, on its extracted wires at ss in g2:
 
 =========  ==============  ==========  =====================================
 Clock      Insertion (ns)  Skew (ns)   Limits met
@@ -1769,7 +1770,10 @@ The RTL is frozen at commit 15e9afc, the netlist that the first full pass
 took to GDS. Two changes followed, each for a sign-off report: the read
 scoreboard's head result is registered (90093a1, ahb_hrdata at -0.265 ns)
 and clk_link's path is four matched NAND stages (8ea418c, review finding
-R6). From here on an RTL change needs a reason from a report, a
+R6). Release 1.2 mends the read hold after hresetn and the trigger queue's
+pointers at a reset of the other side, each for a failing test (7631cbf).
+Release 1.3 gives the link mux's output NAND the functional leg on pin A,
+for the rate-switch report (33a638f). From here on an RTL change needs a reason from a report, a
 review finding or a failing test, and the change names it. The bench, its
 coverage (at least 90% of lines and branches) and the mutants run in CI at
 every landing.

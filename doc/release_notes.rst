@@ -1,6 +1,276 @@
 lokrum_dlc release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 5258b6c. ``make signoff SIGNOFF_ARGS=--release`` ran
+once from a clean checkout of it (row ``release-1.3`` of ``runs/runs.csv``,
+record *Release 1.3: the sign-off run from a clean checkout* in runs/). Its
+build folder held a copy of the flow stages that the same command had
+built from an empty build folder on a clean checkout of 6c8bc06 (row
+``release-1.3-layout``), whose flow inputs have the same content; the
+later commits mend the rate-switch check and change a comment in the RTL.
+Synthesis and the floorplan ran again with the same results, and every
+later stage was up to date. It holds release 1.2's RTL with one gate
+pin order changed in the link mux, a flow whose clock tree and ECO stages
+have changed, a layout built anew from synthesis on the outline and pins of
+release 1.1, and the hand-off views that ``make handoff`` wrote from its
+final database.
+
+The block is signed off. Sign-off passed 30 groups, with none failed
+or open. Setup is met by 0.118 ns at ss and hold by 0.043 ns at ff, and
+the DRC, LVS and antenna checks are clean. clk_link's tree, which missed
+the specification's limits on release 1.2, meets them. ``make signoff`` as
+a whole still exits with an error, because the project's clock report
+misses the specification's insertion limit on clk_core (see Open items).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL, one module per file, top ``lokrum_dlc``
+     - ``rtl/``, release 1.2's with the change 33a638f and its comment
+       (5258b6c)
+   * - Testbench and reference model, eleven runs
+     - ``tb/``, release 1.2's
+   * - Constraints of g2, g1 and shift
+     - ``constraints/``, release 1.2's
+   * - Flow, synthesis to GDS, and the ECO
+     - ``flow/`` at 5258b6c, ``make gds``
+   * - Hand-off views
+     - ``make handoff``, written to ``build/flow/handoff/``, the same
+       files as in release 1.1
+   * - PHY, DSP and fabric black-box view with the north pin order
+     - ``integration/north_edge.v``, release 1.2's
+   * - Specification, interface, integration notes, review findings
+     - *lokrum_dlc specification*, *lokrum_dlc interface*, *lokrum_dlc
+       integration*, *lokrum_dlc design review*
+   * - Run records
+     - ``runs/``
+
+The die (2,953.92 x 1,476.96 um), the core and all 513 pins stand where
+release 1.1 put them, so the abstract LEF keeps its outline and pins.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Change
+     - What it fixes or gains
+     - Commits
+   * - At each trunk level the trees stage merges two groups whose union
+       fits one trunk buffer's count and load, the pair with the smallest
+       union load first, until no pair fits. Before, the level's groups
+       came from halving by count alone.
+     - On release 1.2's placement clk_link's 15 taps fell into seven trunk
+       groups, one more than its root drives, which added a trunk level
+       of about 0.5 ns to every path: clk_link 4.117 ns and skew 0.790 ns.
+     - fb527a0
+   * - The tap balance runs in rounds on legalized cells, reading the
+       taps' arrivals again after each round, and stops the stage with an
+       error if the last round still adds cells.
+     - The balance read its leads once, on cells not yet legalized, and
+       took 0.25 ns a delay cell where the legalized cells gave 0.19 ns,
+       which left taps up to 0.44 ns early.
+     - fb527a0
+   * - The link mux's output NAND takes the functional leg on pin A and
+       the test leg on B. The function is unchanged.
+     - With the new trees the shortest clk_link phase fell to 7.997 ns at
+       ss on the layout of fb527a0. From A the output NAND's rise and
+       fall delays differ by 0.5 ps (ss) to 4 ps (tt, ff) less than from
+       B. The larger gain that the change was made for came from the
+       faulty rate-switch script of the next row, and is not measured.
+     - 33a638f, 5258b6c (comment)
+   * - The rate-switch check finds each link mux gate's clock input from
+       the netlist and disables the other inputs' arcs, and an arc of the
+       clock's path without delay stops it. ``make test-rate-switch``
+       runs a second bad input, the output NAND's clock arc disabled.
+     - The script disabled the output NAND's A arc by name, which with
+       33a638f is the clock's, so the cone ran that stage at zero delay
+       (8.001 ns at ff reported on this layout).
+     - 5f4b97c
+   * - In the ECO, cells that stand within a padded neighbour's padding
+       stay free in each legalization, and the nets of moved cells are
+       routed again.
+     - A release run stopped in the ECO (DPL-0033) on a repair diode from
+       the detailed route stage that abutted a conb_1 inside its padding.
+     - 06fc6d8
+
+Sign-off
+~~~~~~~~
+
+``signoff run --release`` ran every group in g2, g1 and shift, at ss, tt
+and ff with extracted parasitics (summary lines in
+``runs/signoff_release_1.3.txt``). Its figures were recorded from the same
+flow's layout before the run (row ``pass10-record``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Group
+     - Result
+     - Figure
+   * - lock, design, size, structure, equiv, rtl, gatesim, goals, bench,
+       coverage, mutants, crossings, placement, macros, grid, routing,
+       antenna, power, ir, corners, parasitics, sdc, constrained,
+       exceptions
+     - pass
+     - 42,238 synthesized cells, cell area 653,862 um2, wire length
+       3.968 m, 83.0 mW at tt
+   * - slack
+     - pass, 78 of 78
+     - setup +0.118 ns at ss in g2 and g1 (ahb_hrdata[2] from
+       u_ahb_regs/rf_read_req), hold +0.043 ns at ff in shift
+       (u_trig_queue/u_write_gray_sync/stage[3]/D) and +0.049 ns at ff in
+       g2 and g1 (u_rx1_fifo/write_data[26]/D)
+   * - electrical, clocks
+     - pass, 28 of 28 and 33 of 33
+     - no slew or capacitance pin over, clock slew and port skew met
+   * - drc, lvs
+     - pass, 3 of 3 and 11 of 11
+     - clean
+   * - record
+     - pass, 19 of 19
+     -
+   * - frozen, rebuilt, levels, faults
+     - not applicable
+     -
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Criterion
+     - Result
+     - Run
+   * - 1. Sign-off in g2, g1 and shift on one layout
+     - met, SIGNOFF PASS with 30 groups passed
+     - ``signoff run --release`` in ``make signoff``
+   * - 2. Netlist rate switch, no clk_link phase under 8.0 ns
+     - met, 8.007 ns at ss, 8.010 ns at tt, 8.013 ns at ff
+     - ``make rate-switch`` with the hand-off SPEF of each corner
+   * - 3. Trigger-latency bound at both rates with a payload in flight
+     - met, at most 3 clk_link cycles against 5
+     - ``test=workload``, sign-off bench and gatesim
+   * - 4. Views handed to the top-level owner
+     - written from the final database and each read back, 15 of 15
+     - ``make handoff``, ``make views-readback``
+
+The project's other checks in the same run passed: ``make scan-sim``
+(11,385 flops on eight chains, 0 mismatches), ``make reset-sim`` and
+``make outline-report`` (46.00% at the start, 51.5% with macros
+routed).
+
+Clock trees
+~~~~~~~~~~~
+
+``make clock-report`` on the hand-off SPEF at ss, g2 (clk_link from clk_g2;
+from clk_g1 in g1 3.681 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - Limits (ns)
+     - Release 1.2 (ns)
+     - Release 1.3 (ns)
+   * - clk_core
+     - insertion 3.5, skew 0.6
+     - 3.991 (missed), 0.825 (missed)
+     - 3.906 (missed), 0.553
+   * - hclk
+     - insertion 3.5, skew 0.6
+     - 2.763, 0.330
+     - 2.851, 0.317
+   * - clk_link
+     - insertion 4.0, skew 0.6
+     - 4.117 (missed), 0.790 (missed)
+     - 3.661, 0.480
+   * - clk_rx
+     - insertion 4.0, skew 0.6
+     - 3.613, 0.485
+     - 3.652, 0.487
+
+The report judges g2 and g1; in shift only scan_clk runs.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Item
+     - Figure
+     - Cause
+   * - clk_core insertion delay (``make clock-report``, the one pending
+       row)
+     - 3.906 ns against 3.5 ns
+     - clk_core's sinks lie up to 2.76 mm from its pin, and on this
+       placement every edge of its root is about 130 um over the 3 mm
+       at which an edge gets a buffer of its own, which puts a stage on
+       every path. Its skew meets.
+   * - Rate switch margin
+     - 8.007 ns at ss, the G2 high phase
+     - The check passes. The cone's micro-placement moves the phases by
+       a few ps from layout to layout.
+   * - Timing margin
+     - setup 0.118 ns at ss, hold 0.043 ns at ff
+     - Both are met. The worst setup path is ahb_hrdata[2]'s port budget
+       (+0.233 ns on release 1.2).
+   * - Antenna diodes and placement padding
+     - 4 cells within a padding on the routed database, one a diode
+     - The detailed route stage's antenna repair places diodes without
+       the conb_1 padding. The ECO legalizes the cells that stand within
+       a padding and routes their nets again; only sign-off's DRC checks
+       the npc.2 pairs.
+   * - North pin spacing
+     - 5 um from 13 um, as in release 1.1
+     - Kept so that the abstract's pins do not move. The east 470 um of
+       the north edge carry no pin.
+   * - Cell count
+     - 42,238 against the planned 36,000
+     - Four carriers is the lowest count in the accepted range.
+   * - Surviving mutant
+     - 1
+     - Bit 8 of the RX unpacker's count of whole frames, which no input
+       can reach.
+   * - Event counters after their own domain's reset
+     - Gray code jumps
+     - Documented in *lokrum_dlc interface*, not mended.
+   * - Falling-edge link enables in the chains
+     - two pairs
+     - ATPG must treat each pair as one scan cell.
+
+Not run
+~~~~~~~
+
+Scan ATPG was not run, and no gate simulation with cell delays was run
+beyond the rate-switch cone. The DRC deck's density rules were not checked.
+The SRAM macros have a typical Liberty view only, so their timing, power and
+IR drop are estimates. The testbench is release 1.2's, and no test was
+added for the link mux's pin order: the sign-off bench, gatesim and equiv
+ran on the new netlist, and the rate switch measured its phases. After
+5258b6c, c47677c puts the rate-switch check's two bad inputs in one test
+script, and the commits that recorded the run change only documents, run
+records, the routed picture and the text of the clock report's pending
+row.
+
+
 Release 1.2
 -----------
 

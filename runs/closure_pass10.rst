@@ -159,6 +159,15 @@ synthesis. A ``make signoff --release`` of fb527a0 that had been started
 beside the flow above was stopped in its ECO stage once the rate switch had
 failed, so no sign-off ran on the layout of fb527a0.
 
+Correction, found after the release run of 6c8bc06: ``scripts/rate_switch/
+write_views.tcl`` disabled the output NAND's A arc, the functional NAND's B
+arc and the gates' B arcs by name. In the gate_g2, functional NAND and
+output NAND rows above the swap put the clock on the disabled pin, whose
+arc then had zero delay in the SDF, so those three rows are not
+measurements of the swap. The as-built and combiner rows stand. 5f4b97c
+traces each gate's clock input from the netlist (*Release 1.3: the
+sign-off run from a clean checkout* in runs/).
+
 The layout of 33a638f
 ---------------------
 
@@ -259,9 +268,10 @@ hand-off SPEF of each corner passed:
     tt      cone   8.021      8.005     0      16 round trips  PASS
     ff      cone   8.025      8.001     0      16 round trips  PASS
 
-The shortest phase is the G2 low phase at ff, 1 ps over the limit, where on
-the database of fb527a0 the same pin choice had left 4 ps: the cone's
-placement moves the error by a few ps from layout to layout.
+These three figures came from the script that zeroed the output NAND's
+clock arc (see the correction above). With 5f4b97c the same layout and
+SPEF give 8.007 / 8.019 ns at ss, 8.010 / 8.016 at tt and 8.013 / 8.013 at
+ff.
 
 The project checks of the same ``make signoff`` run: ``make handoff``
 wrote the views and ``make views-readback`` read them back, ``make

@@ -11,45 +11,40 @@ block is one flat layout on sky130hd, timed at a 75 MHz core clock at ss,
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed layout of release 1.2 (commit 2fd4bf3), signal wires on met1 to met4.
+The routed layout of release 1.3 (commit 5258b6c), signal wires on met1 to met4.
 
 ## Status
 
-Release 1.2 is commit 2fd4bf3. `make signoff SIGNOFF_ARGS=--release` ran
-once from a clean checkout of it with an empty build folder and gave
-SIGNOFF PASS with 30 groups passed (row `release-1.2` of `runs/runs.csv`, record
-`runs/release_1.2.rst`, notes in *lokrum_dlc release notes*). Every figure
-below is from that run unless its row or column names another. Release 1.1
-(cd01580) stays buildable from its own commit.
+Release 1.3 is commit 5258b6c. `make signoff SIGNOFF_ARGS=--release` ran
+once from a clean checkout of it and gave SIGNOFF PASS with 30 groups
+passed (row `release-1.3` of `runs/runs.csv`, record
+`runs/release_1.3.rst`, notes in *lokrum_dlc release notes*). Its build
+folder held a copy of the flow stages that the same command built from an
+empty build folder on a clean checkout of 6c8bc06, whose flow inputs have
+the same content, so it signed off that layout (row `release-1.3-layout`).
+Every figure below is from the run of 5258b6c unless its row or column
+names another. Releases 1.2 (2fd4bf3) and 1.1 (cd01580) stay buildable
+from their own commits.
 
-Release 1.2 mends the read hold after hresetn and the trigger queue's
-pointers at a reset of the other side, with a test of each in the
-testbench. Its die, core and pins are release 1.1's, fixed in
-`flow/outline.tcl`, and CI checks them, the scan chains and the flow's
-routing layers. Its layout was built anew from synthesis with the
-designed clock trees of the specification's section Clock trees.
+Release 1.3 mends clk_link's clock tree, which missed the specification's
+limits on release 1.2. Its trunk levels merge groups while their union
+fits, so that clk_link keeps one trunk level, and the tap balance runs in
+rounds on legalized cells (fb527a0). The link mux's output NAND takes the
+functional leg on pin A, whose rise and fall delays differ less than B's
+(33a638f). The rate-switch check traces each link mux gate's clock input
+from the netlist and stops on a clock arc without delay (5f4b97c). The ECO
+leaves cells within a padded neighbour's padding free in its
+legalizations (06fc6d8). The layout was
+built anew from synthesis. Its die, core and pins are release 1.1's, fixed
+in `flow/outline.tcl`, and CI checks them, the scan chains and the flow's
+routing layers. The layout needs no ECO script or patch outside the flow.
 
-Release 1.2 misses the specification's clock-tree limits on clk_core and
-clk_link, which sign-off does not judge. Main after it mends clk_link's
-tree and is not yet released:
+Release 1.3 meets the clock-tree limits on clk_link, hclk and clk_rx and
+clk_core's skew, and misses clk_core's insertion, which sign-off does not
+judge. That miss stands in `signoff/pending` as a project row, so `make
+signoff` exits non-zero on the clock report.
 
-- fb527a0: the clock trees' trunk levels merge groups while their union
-  fits, so that clk_link keeps one trunk level, and the tap balance runs
-  in rounds on legalized cells.
-- 33a638f: the link mux's output NAND takes the functional leg on A, which
-  centres the duty-cycle error of the rate switch over the corners.
-- 06fc6d8: cells within a padded neighbour's padding stay free in the ECO's
-  legalization, which had stopped on a repair diode beside a conb_1.
-
-The layout of 06fc6d8 (row `pass10-record`, record
-`runs/closure_pass10.rst`) meets the clock-tree limits on clk_link, hclk
-and clk_rx and clk_core's skew, and misses clk_core's insertion; that miss
-stands in `signoff/pending` as a project row, so `make signoff` exits
-non-zero on the clock report. Its stages up to detailed routing come from a
-release run of 33a638f that stopped in the ECO, so it is not a release; the
-release run of main from a clean checkout is still to be made.
-
-| Clock at ss, g2 | Limits | Release 1.1 | Release 1.2 | Main, 06fc6d8 (not released) |
+| Clock at ss, g2 | Limits | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|---|
 | clk_core | 3.5 ns, skew 0.6 ns | 5.26, 1.07 ns | 3.99, 0.83 ns (missed) | 3.91 (missed), 0.55 ns |
 | hclk | 3.5 ns, skew 0.6 ns | 3.57, 0.39 ns | 2.76, 0.33 ns | 2.85, 0.32 ns |
@@ -60,19 +55,19 @@ release run of main from a clean checkout is still to be made.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup slack at ss | 0 | +0.233 ns (g2, g1) | sign-off slack |
-| Hold slack, every mode and corner | 0 | +0.031 ns (g2 and g1, ff) | sign-off slack |
+| Setup slack at ss | 0 | +0.118 ns (g2, g1) | sign-off slack |
+| Hold slack, every mode and corner | 0 | +0.043 ns (shift, ff); +0.049 ns (g2 and g1, ff) | sign-off slack |
 | Sign-off, one layout (exit criterion 1) | SIGNOFF PASS | SIGNOFF PASS, 30 groups | `signoff run` |
-| Shortest clk_link phase, G1 to G2 to G1 (2) | at least 8.0 ns | 8.000 ns at ss, 8.004 at tt, 8.007 at ff | `make rate-switch` |
+| Shortest clk_link phase, G1 to G2 to G1 (2) | at least 8.0 ns | 8.007 ns at ss, 8.010 at tt, 8.013 at ff | `make rate-switch` |
 | Trigger latency, payload in flight (3) | at most 5 cycles | 3, met on the final netlist | `test=workload`, bench, gatesim |
 | Hand-off views (4) | GDS, LEF, Liberty, netlist, SPEF, SDC | written and read back | `make views-readback` |
 | TX payload samples per 1000 payload words | at least 1333 | 1333 | `test=workload` |
 | TX non-idle words per 1000 cycles | 1000 | 1000 | `test=workload` |
 | RX samples of both lanes per 1000 payload words of one lane, over whole frames | at least 2666 | 2666 | `test=workload`, `test=rx_saturate`, `make test-rx-throughput` |
-| Insertion, clk_core and hclk | at most 3.5 ns | 3.991 ns (missed) and 2.763 ns | `make clock-report` |
-| Insertion, clk_link and clk_rx | at most 4.0 ns | 4.117 ns (missed) and 3.613 ns | `make clock-report` |
-| Skew in each domain | at most 0.6 ns | clk_core 0.825, clk_link 0.790 ns (missed), hclk 0.330, clk_rx 0.485 ns | `make clock-report` |
-| Static IR drop per rail | at most 3% | met | sign-off ir |
+| Insertion, clk_core and hclk | at most 3.5 ns | 3.906 ns (missed) and 2.851 ns | `make clock-report` |
+| Insertion, clk_link and clk_rx | at most 4.0 ns | 3.661 ns (3.681 from clk_g1) and 3.652 ns | `make clock-report` |
+| Skew in each domain | at most 0.6 ns | clk_core 0.553, hclk 0.317, clk_link 0.480, clk_rx 0.487 ns | `make clock-report` |
+| Static IR drop per rail | at most 3% | 0.28% | sign-off ir |
 | Signal layers | met1 to met4 | met | sign-off routing, grid |
 | North pin order | PHY's and DSP's | in order | CI floorplan check |
 | Outline 2:1, 46% at start | 2:1, 46% | 46.00%, 51.5% routed | `make outline-report` |
@@ -87,23 +82,23 @@ release run of main from a clean checkout is still to be made.
 
 ## Open items and known weaknesses
 
-- Release 1.2 misses the clock-tree limits on clk_core and clk_link (see
-  the tables). On the layout of 06fc6d8 clk_link meets them, and clk_core
-  misses its insertion (3.91 ns against 3.5). clk_core's sinks lie up to
-  2.76 mm from its pin (`runs/designed_clock_trees.rst`), and on that
-  placement its root's edges, 130 um over the 3 mm at which each edge gets
-  a buffer of its own, put a stage on every path (`runs/closure_pass10.rst`).
-- The rate switch passes at exactly 8.000 ns at ss on release 1.2 (8.011 ns
-  on release 1.1). On the layout of 06fc6d8 the shortest phases are
-  8.011 ns at ss, 8.005 ns at tt and 8.001 ns at ff, 1 ps over the limit
-  at ff.
+- clk_core misses its insertion limit (3.906 ns against 3.5). Its
+  sinks lie up to 2.76 mm from its pin (`runs/designed_clock_trees.rst`),
+  and on this placement its root's edges, about 130 um over the 3 mm at
+  which each edge gets a buffer of its own, put a stage on every path
+  (`runs/closure_pass10.rst`).
+- The rate switch's shortest phase is 8.007 ns at ss, 7 ps over the
+  limit. The cone's micro-placement moves the phases by a few ps from
+  layout to layout. The gain that 33a638f was made for was judged by a
+  check that ran the output NAND's clock arc at zero delay
+  (`runs/release_1.3.rst`), and is not measured.
 - The detailed route stage's antenna repair places diodes without the
   placement padding of `flow/npc_padding.tcl`; the ECO moves those that
   stand in a padding, and no stage checks the layout's npc.2 pairs apart
   from sign-off's DRC.
 - The clock report judges g2 and g1. In shift only scan_clk runs, and it
   reaches the trees' roots through the scan clock's own buffers.
-- Hold (+0.031 ns) and setup (+0.233 ns) have little margin.
+- Hold (+0.043 ns) and setup (+0.118 ns) have little margin.
 - North pins stand 5 um apart from 13 um, as in release 1.1, so the east
   470 um of the north edge carry no pin. `flow/outline.tcl` fixes this.
 - The global router gives the gcell row over a macro's top edge no
@@ -121,7 +116,7 @@ release run of main from a clean checkout is still to be made.
 - No sign-off mode times scan_en switching between shift and capture.
 - SRAM figures rest on the kit's typical view and are estimates.
 - The rate switch is measured at the mux output.
-- CI took about 11 minutes at the last check (a clean clone of 33a638f,
+- CI took about 11 minutes at the last check (a clean clone of c47677c,
   with a flow beside it).
 
 ## Building and testing
