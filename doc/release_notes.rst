@@ -5,14 +5,9 @@ Release 1.3
 -----------
 
 Release 1.3 is commit 5258b6c. ``make signoff SIGNOFF_ARGS=--release`` ran
-once from a clean checkout of it (row ``release-1.3`` of ``runs/runs.csv``,
-record *Release 1.3: the sign-off run from a clean checkout* in runs/). Its
-build folder held a copy of the flow stages that the same command had
-built from an empty build folder on a clean checkout of 6c8bc06 (row
-``release-1.3-layout``), whose flow inputs have the same content; the
-later commits mend the rate-switch check and change a comment in the RTL.
-Synthesis and the floorplan ran again with the same results, and every
-later stage was up to date. It holds release 1.2's RTL with one gate
+once from a clean checkout of it with an empty build folder (row
+``release-1.3`` of ``runs/runs.csv``, record *Release 1.3: the sign-off run
+from a clean checkout* in runs/). It holds release 1.2's RTL with one gate
 pin order changed in the link mux, a flow whose clock tree and ECO stages
 have changed, a layout built anew from synthesis on the outline and pins of
 release 1.1, and the hand-off views that ``make handoff`` wrote from its

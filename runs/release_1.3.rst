@@ -1,35 +1,44 @@
 Release 1.3: the sign-off run from a clean checkout
 ====================================================
 
-Release 1.3 is commit 5258b6c. Two ``make signoff SIGNOFF_ARGS=--release``
-runs, 8 threads each, made and signed it:
+Release 1.3 is commit 5258b6c. ``make signoff SIGNOFF_ARGS=--release`` ran
+once from a clean clone of it with an empty build folder, on 8 threads, and
+gave SIGNOFF PASS with 30 groups passed (row ``release-1.3``). It is the
+release run, and every figure below is from it unless a heading names
+another run.
 
-- The run of 6c8bc06, from a clean clone with an empty build folder, built
-  the layout from synthesis and gave SIGNOFF PASS. Its rate-switch check
-  gave the output NAND's clock arc zero delay, so its rate-switch figures
-  are not the layout's.
-- The run of 5258b6c, from a clean clone whose build folder held a copy of
-  that run's flow stages, is the release run. 5f4b97c mends the
+Two earlier runs made and signed off the same layout:
+
+- The run of 6c8bc06 (row ``pass11-6c8bc06``), from a clean clone with an
+  empty build folder, built the layout from synthesis and gave SIGNOFF
+  PASS. Its rate-switch check gave the output NAND's clock arc zero delay,
+  so its rate-switch figures are not the layout's (section below).
+- The run of 5258b6c (row ``pass11-5258b6c``), from a clean clone whose
+  build folder held a copy of that run's flow stages: 5f4b97c mends the
   rate-switch check and 5258b6c changes a comment in the RTL. Synthesis
-  and the floorplan ran again and gave the same results, so every later
-  stage was up to date by the content of its inputs, and the run signed
-  off and checked the same layout again.
+  and the floorplan ran again with the same results, every later stage was
+  up to date by the content of its inputs, and sign-off and the project
+  checks ran in full in 37 min.
 
-The layout's detailed-route and ECO databases are byte for byte those of
-the tenth pass's record build (*Tenth pass: clk_link's tree* in runs/),
-whose figures were recorded before the runs. The sign-off figures of both
-runs equal that record's.
+The three runs give the same sign-off figures, clock report, ECO summary lines
+and routed picture, and equal the tenth pass's record build (*Tenth pass:
+clk_link's tree* in runs/), whose figures were recorded before the runs.
+The detailed-route and ECO databases of the first run are byte for byte
+the record build's; the build folders of the record build and of the
+first two runs were lost with their machine before the release run ended,
+so the release run's databases were compared with none of them.
 
-Flow, from the run of 6c8bc06
------------------------------
+Flow, from the release run
+--------------------------
 
-From 03:05 to 05:30 (about 2 h 25 min).
+From 07:32 to 09:27 (1 h 55 min). The run of 6c8bc06 took 2 h 25 min on
+the machine before.
 
 .. code-block:: text
 
-    synth 31 s, floorplan 3 s, scan 2 s, pdn 8 s, place 368 s, stitch 42 s,
-    trees 117 s, cts 302 s, grt 389 s (no overflow), drt 1743 s, eco 2773 s,
-    finish 24 s, gds 15 s
+    synth 27 s, floorplan 3 s, scan 3 s, pdn 6 s, place 251 s, stitch 32 s,
+    trees 93 s, cts 253 s, grt 321 s (no overflow), drt 1447 s, eco 2129 s,
+    finish 20 s, gds 12 s
     drt: antenna repair in two rounds (474 and 100 diodes), 0 pin and 0 net violations left
     ECO: 4 cells within a padded neighbour's padding stay free: u_tx_fifo/_0625_
          u_ctl_fifo/_0575_ u_rx1_lane/_460_ ANTENNA_6666
@@ -38,19 +47,18 @@ From 03:05 to 05:30 (about 2 h 25 min).
     ECO round 2: 31 pins over 0.8 ns on extracted wires, 5 drivers upsized,
          0 delay cells; no hold endpoint within 0.03 ns in any mode or corner
 
-That run's ``signoff run --release`` gave SIGNOFF PASS with 30 groups
+The rate switch of the run of 6c8bc06
+-------------------------------------
+
+The run of 6c8bc06's ``signoff run --release`` gave SIGNOFF PASS with 30 groups
 passed, and its project checks gave the results below but for the rate
 switch. Its rate-switch log printed the output NAND's B arc, which is the
 scan leg since 33a638f, and its SDF gave the A arc, the clock's, zero delay
 (``IOPATH A Y (0.0000::0.0000)``): the script disabled A by name. It
 reported 8.011 / 8.005 / 8.001 ns at ss / tt / ff, and PASS.
 
-Sign-off, from the run of 5258b6c
----------------------------------
-
-From 05:44 to 06:21 (37 min): synthesis 44 s and the floorplan 5 s ran again,
-every later stage and hand-off view was up to date, and sign-off and the
-project checks ran in full.
+Sign-off, from the release run
+------------------------------
 
 ``signoff run --release`` gave SIGNOFF PASS with 30 groups passed and
 frozen, rebuilt, levels and faults not applicable (lines in
@@ -85,8 +93,8 @@ Coverage                lines 99.2%, branches 98.0%
 Mutants caught          29 of 30, control 20 of 20
 ======================  ============================================
 
-Project checks, from the run of 5258b6c
----------------------------------------
+Project checks, from the release run
+------------------------------------
 
 ``make handoff`` wrote the 15 views and ``make views-readback`` read each
 back. ``make scan-sim`` passed (11,385 flops on eight chains, three lockup

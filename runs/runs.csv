@@ -68,5 +68,6 @@ pass9-record,RTL 7631cbf,ECO stage of 9981632 on the same build and signoff run 
 release-1.2,RTL 7631cbf,make signoff --release from a clean clone of 2fd4bf3 with an empty build folder: SIGNOFF PASS with 30 groups passed; clock report missed clk_core 3.991/0.825 and clk_link 4.117/0.790 ns; rate switch 8.000 ns at ss,0.233,n/a,0.031,0,0,652505,release_1.2.rst
 pass10-fb527a0,RTL 7631cbf,flow of fb527a0 from synthesis to the hand-off SPEF and make clock-report; no sign-off run: clk_link 3.839/0.503 ns and clk_core 3.861/0.613 ns at ss; rate switch 7.997 ns at ss (missed),n/a,n/a,n/a,0,n/a,n/a,closure_pass10.rst
 pass10-record,RTL 33a638f,flow of 33a638f to detailed routing (a release run stopped in the ECO) then the ECO of 06fc6d8 and make signoff --record: SIGNOFF PASS with 29 groups passed (record not compared); clock report met but clk_core insertion 3.906 ns; rate switch 8.001 ns at ff from a script that zeroed the output NAND clock arc (8.007 ns at ss with 5f4b97c),0.118,n/a,0.043,0,0,653862,closure_pass10.rst
-release-1.3-layout,RTL 33a638f,make signoff --release from a clean clone of 6c8bc06 with an empty build folder (the layout of release 1.3): SIGNOFF PASS with 30 groups passed; clock report met but clk_core insertion 3.906 ns; rate switch 8.001 ns from a script that zeroed the output NAND clock arc,0.118,n/a,0.043,0,0,653862,release_1.3.rst
-release-1.3,RTL 5258b6c,make signoff --release from a clean clone of 5258b6c on a copy of the flow stages of release-1.3-layout: SIGNOFF PASS with 30 groups passed; clock report met but clk_core insertion 3.906 ns; rate switch 8.007/8.010/8.013 ns at ss/tt/ff,0.118,n/a,0.043,0,0,653862,release_1.3.rst
+pass11-6c8bc06,RTL 33a638f,make signoff --release from a clean clone of 6c8bc06 with an empty build folder (the layout of release 1.3; rate-switch check faulty): SIGNOFF PASS with 30 groups passed; clock report met but clk_core insertion 3.906 ns; rate switch 8.001 ns from a script that zeroed the output NAND clock arc,0.118,n/a,0.043,0,0,653862,release_1.3.rst
+pass11-5258b6c,RTL 5258b6c,make signoff --release from a clean clone of 5258b6c on a copy of the flow stages of pass11-6c8bc06: SIGNOFF PASS with 30 groups passed; clock report met but clk_core insertion 3.906 ns; rate switch 8.007/8.010/8.013 ns at ss/tt/ff,0.118,n/a,0.043,0,0,653862,release_1.3.rst
+release-1.3,RTL 5258b6c,make signoff --release from a clean clone of 5258b6c with an empty build folder (1 h 55 min): SIGNOFF PASS with 30 groups passed; clock report met but clk_core insertion 3.906 ns; rate switch 8.007/8.010/8.013 ns at ss/tt/ff,0.118,n/a,0.043,0,0,653862,release_1.3.rst

@@ -16,15 +16,12 @@ The routed layout of release 1.3 (commit 5258b6c), signal wires on met1 to met4.
 ## Status
 
 Release 1.3 is commit 5258b6c. `make signoff SIGNOFF_ARGS=--release` ran
-once from a clean checkout of it and gave SIGNOFF PASS with 30 groups
-passed (row `release-1.3` of `runs/runs.csv`, record
-`runs/release_1.3.rst`, notes in *lokrum_dlc release notes*). Its build
-folder held a copy of the flow stages that the same command built from an
-empty build folder on a clean checkout of 6c8bc06, whose flow inputs have
-the same content, so it signed off that layout (row `release-1.3-layout`).
-Every figure below is from the run of 5258b6c unless its row or column
-names another. Releases 1.2 (2fd4bf3) and 1.1 (cd01580) stay buildable
-from their own commits.
+once from a clean checkout of it with an empty build folder and gave
+SIGNOFF PASS with 30 groups passed (row `release-1.3` of `runs/runs.csv`,
+record `runs/release_1.3.rst`, notes in *lokrum_dlc release notes*). Every
+figure below is from that run unless its row or column names another.
+Releases 1.2 (2fd4bf3) and 1.1 (cd01580) stay buildable from their own
+commits.
 
 Release 1.3 mends clk_link's clock tree, which missed the specification's
 limits on release 1.2. Its trunk levels merge groups while their union
