@@ -113,7 +113,7 @@ signoff` exits non-zero on the clock report.
 - No sign-off mode times scan_en switching between shift and capture.
 - SRAM figures rest on the kit's typical view and are estimates.
 - The rate switch is measured at the mux output.
-- CI took about 11 minutes at the last check (a clean clone of c47677c,
+- CI took about 10 minutes at the last check (a clean clone of c8c4bf1,
   with a flow beside it).
 
 ## Building and testing
